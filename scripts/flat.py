@@ -4,6 +4,7 @@ import results
 from results import CheckError
 
 CORNERS = ("slow", "fast")
+SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF"}
 PARTITIONS = 8
 MEMORIES = ("fakeram_256x128.lib", "fakeram_256x64.lib")
 CLOCKED_STAGES = ("4_cts", "5_route", "6_final")
@@ -31,7 +32,7 @@ def script(directory, name, text):
 def level_source(level, variant, signoff, directory, corners=CORNERS):
     # sign-off's files first
     if signoff and os.path.isfile(os.path.join(signoff, "layout/final.v")):
-        spefs = {corner: os.path.join(signoff, "parasitics", f"{corner}.spef") for corner in corners}
+        spefs = {corner: os.path.join(signoff, "parasitics", f"{SIGNOFF_CORNERS[corner]}.spef") for corner in corners}
         missing = [path for path in spefs.values() if not os.path.isfile(path)]
         if missing:
             raise CheckError(f"{signoff} has a final netlist but no {', '.join(missing)}")
