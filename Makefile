@@ -64,3 +64,5 @@ partition-abstract:
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/ci.mk
+-include flow/signoff.mk
+-include flow/bist.mk

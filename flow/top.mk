@@ -1,6 +1,8 @@
 FLOW_VARIANT ?= base
 TOP_WORK = $(CURDIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/freshet_top/$(FLOW_VARIANT)
+# results repeat only at one thread count
+TOP_CORES ?= 8
 
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so
 # the list goes on the command line.
@@ -8,10 +10,20 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
-	NUM_CORES=4 \
+	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: top-synth top-floorplan top-place top-cts top-bumps top-image top-timing
+.PHONY: top top-synth top-floorplan top-place top-cts top-hold top-route top-eco top-finish top-bumps top-image top-timing
+
+# the whole top, one step after the other
+top:
+	$(MAKE) top-synth
+	$(MAKE) top-floorplan
+	$(MAKE) top-place
+	$(MAKE) top-cts
+	$(MAKE) top-route
+	$(MAKE) top-eco
+	$(MAKE) top-finish
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -25,10 +37,38 @@ top-place:
 # The test modes' clock and enable skews, which the func tree leaves, are
 # balanced in a session of their own with only the fast corner, since with
 # both loaded the generated group clocks take the slow corner's latency up
-# to their gates at the fast one.
+# to their gates at the fast one. Hold misses of all three modes then get
+# delay cells as far as func setup allows, once before routing and once on
+# the routed database.
+TOP_HOLD = ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_STEP_FAST=11 ECO_STEP_SLOW=30
+TOP_HOLD_NEEDS = $(TOP_RESULTS)/hold_shift.needs $(TOP_RESULTS)/hold_capture.needs
+
 top-cts:
 	$(TOP_ORFS) cts
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/test_skew.tcl RUN_LOG_NAME_STEM=4_2_test_skew CORNERS=fast
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/func_arrivals.tcl RUN_LOG_NAME_STEM=4_2_func_arrivals \
+		CORNERS=fast TEST_SKEW_SOURCE=4_cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/test_skew.tcl RUN_LOG_NAME_STEM=4_3_test_skew \
+		CORNERS=fast TEST_SKEW_SOURCE=4_cts TEST_SKEW_TARGET=4_cts
+	$(MAKE) top-hold ECO_SOURCE=4_cts ECO_STEP=4_4
+
+# hold repair across the modes, on ECO_SOURCE in place
+top-hold:
+	for mode in shift capture; do \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/hold_needs.tcl RUN_LOG_NAME_STEM=$(ECO_STEP)_hold_needs_$$mode \
+			CORNERS=fast ECO_SOURCE=$(ECO_SOURCE) ECO_MODE=$$mode ECO_NEEDS=$(TOP_RESULTS)/hold_$$mode.needs || exit 1; \
+	done
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/hold_eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEP)_hold_eco \
+		ECO_SOURCE=$(ECO_SOURCE) ECO_TARGET=$(ECO_SOURCE) ECO_NEEDS="$(TOP_HOLD_NEEDS)" $(TOP_HOLD)
+
+# the last hold misses, by ECO on the routed database
+top-eco:
+	$(MAKE) top-hold ECO_SOURCE=5_route ECO_STEP=5_4
+
+top-route:
+	$(TOP_ORFS) route
+
+top-finish:
+	$(TOP_ORFS) finish
 
 top-bumps: top-floorplan
 	TOP_BUMPS_DB=$(TOP_RESULTS)/2_floorplan.odb TOP_BUMPS=$(CURDIR)/flow/top/bumps.toml \

@@ -13,6 +13,7 @@ PARTITION_LIB_FAST ?= $(PARTITION_VIEWS)/freshet_partition_fast.lib
 
 export ADDITIONAL_LEFS = $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(wildcard $(PARTITION_LIB_SLOW))
+export ADDITIONAL_GDS = $(wildcard $(PARTITION_VIEWS)/6_final.gds)
 
 # corners
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -87,3 +88,6 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

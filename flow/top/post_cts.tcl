@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set ready_flops {}
 foreach path [find_timing_paths -path_delay min -corner fast -from [get_ports eq_tready] -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
   set inst [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
-  if {[lsearch $ready_flops $inst] < 0} {
+  if {[lsearch $ready_flops $inst] < 0 && ![string match ICG* [[$inst getMaster] getName]]} {
     lappend ready_flops $inst
   }
 }

@@ -49,3 +49,6 @@ foreach inst [$block getInsts] {
     [$buffer findITerm Y] connect $root
   }
 }
+
+# nets under case analysis
+source [file join [file dirname [info script]] case_nets.tcl]

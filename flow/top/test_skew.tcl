@@ -1,17 +1,37 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_cts.odb
+read_db $::env(RESULTS_DIR)/$::env(TEST_SKEW_SOURCE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
 
 set ::clock_tree_built 1
 read_sdc [file join [file dirname $::env(TOP_SDC_FILE)] freshet_top_shift.sdc]
-estimate_parasitics -placement
+
+# On a routed database the new cells' nets and the nets of moved cells are
+# routed again incrementally, and the placement estimate stands in for
+# them until then.
+set routed [string match 5_* $::env(TEST_SKEW_SOURCE)]
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  remove_fillers
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+} else {
+  estimate_parasitics -placement
+}
 report_worst_slack -min -digits 1
 
 set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+set touched {}
 set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set fine_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 # worst fast-corner hold slack, in ps, of the paths from some cells to the
 # endpoints whose names match a pattern
@@ -26,13 +46,17 @@ proc worst_hold {from pattern} {
 }
 
 # chain of delay cells ahead of one input pin, placed at the pin
-proc delay_chain {sink count name} {
-  global block delay_cell
+proc delay_chain {sink count name {master ""}} {
+  global block delay_cell touched
+  if {$master eq ""} {
+    set master $delay_cell
+  }
   set net [$sink getNet]
+  lappend touched $net
   lassign [[$sink getInst] getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
     set index [llength [$block getInsts]]
-    set cell [odb::dbInst_create $block $delay_cell ${name}_$index]
+    set cell [odb::dbInst_create $block $master ${name}_$index]
     set output [odb::dbNet_create $block ${name}_net_$index]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
@@ -104,17 +128,55 @@ proc delay_until_met {sink from pattern name} {
   puts "$name: $added delay cells, worst hold slack from [format %.1f $before] to [format %.1f $slack] ps"
 }
 
-# test_clk has no tree of its own and reaches the four group gates at
-# different times, which func never sees. In capture the groups share one
-# edge, so the early gates wait for the latest group.
-set latest 0
+# test_clk has no tree of its own and reaches the four group muxes at
+# other times than core_clk does, which func never sees. Func hold repair
+# has settled the paths between groups against func's offsets at the
+# muxes, so each group gate's clock is delayed until the test clocks reach
+# the muxes with the same offsets. The delay goes after the gate, whose
+# enable is timed against its clock pin. BUFx4 cells take the bulk and
+# BUFx2 cells trim to within half a step.
+proc mux_arrival {g} {
+  sta::worst_slack_cmd max
+  set pin [get_pins clock_root_group_mux_$g/A]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {[dict get $arrivals shift_clk$g fast] * 1e12}]
+}
+set func_arrival {}
+set in [open $::env(RESULTS_DIR)/func_group_arrivals.txt]
+while {[gets $in line] >= 0} {
+  lassign $line g time
+  dict set func_arrival $g $time
+}
+close $in
+set offset -1e9
 for {set g 0} {$g < 4} {incr g} {
-  set group_latency($g) [mean_latency shift_clk$g . {^$}]
-  set latest [expr {max($latest, $group_latency($g))}]
+  set test_arrival($g) [mux_arrival $g]
+  set offset [expr {max($offset, $test_arrival($g) - [dict get $func_arrival $g])}]
 }
 for {set g 0} {$g < 4} {incr g} {
-  set gate_clock [[$block findInst u_test_control/u_group_gate_$g/u_icg] findITerm CLK]
-  delay_to_latency $gate_clock shift_clk$g . {^$} $latest group_${g}_test_delay
+  set target [expr {[dict get $func_arrival $g] + $offset}]
+  set gate_output [[[$block findInst u_test_control/u_group_gate_$g/u_icg] findITerm GCLK] getNet]
+  foreach iterm [$gate_output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set gate_clock $iterm
+    }
+  }
+  set added 0
+  foreach master [list $delay_cell $fine_cell] {
+    set arrival [mux_arrival $g]
+    if {$target - $arrival < 6} {
+      continue
+    }
+    delay_chain $gate_clock 1 group_${g}_test_delay $master
+    incr added
+    set step [expr {max([mux_arrival $g] - $arrival, 1.0)}]
+    set count [expr {int(($target - [mux_arrival $g]) / $step + ($master eq $fine_cell ? 0.5 : 0.0))}]
+    if {$count > 0} {
+      delay_chain $gate_clock [expr {min($count, 60)}] group_${g}_test_delay $master
+      incr added [expr {min($count, 60)}]
+    }
+  }
+  puts "group_${g}_test_delay: $added delay cells, test arrival at the mux from [format %.1f $test_arrival($g)] to [format %.1f [mux_arrival $g]] ps against [format %.1f $target] ps"
 }
 
 # In the test modes hclk's flops take group 1's test clock through the
@@ -147,7 +209,7 @@ foreach iterm [$gate getITerms] {
     continue
   }
   foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal] && [string match u_test_control/* [[$driver getInst] getName]]} {
+    if {[$driver isOutputSignal] && [regexp {^(u_test_control/|scan_enable_delay_)} [[$driver getInst] getName]]} {
       set trunk $iterm
     }
   }
@@ -159,8 +221,34 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+
+if {$routed} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend touched [$iterm getNet]
+        }
+      }
+    }
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_test_skew_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-write_db $::env(RESULTS_DIR)/4_cts.odb
+write_db $::env(RESULTS_DIR)/$::env(TEST_SKEW_TARGET).odb

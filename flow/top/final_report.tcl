@@ -1,0 +1,5 @@
+# The platform gives M8 and M9 no resistance, which stops the final
+# report's drop analysis (PSM-0021); these are the extraction rules'
+# values for the top's supply straps.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,173 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_thread_count $::env(NUM_CORES)
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set routed [expr {[string match 5_* $::env(ECO_SOURCE)] || [string match 6_* $::env(ECO_SOURCE)]}]
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set block [ord::get_db_block]
+set margin $::env(HOLD_SLACK_MARGIN)
+set delay_cell [[ord::get_db] findMaster $::env(ECO_DELAY_CELL)]
+
+# A delay cell adds about ECO_STEP_FAST ps at the fast corner and at most
+# ECO_STEP_SLOW ps at the slow one. A chain ahead of an endpoint pin covers
+# the worst hold miss of any mode, as far as func setup at the slow corner
+# allows.
+set step_fast $::env(ECO_STEP_FAST)
+set step_slow $::env(ECO_STEP_SLOW)
+
+# misses by pin: the slow corner's from func, the fast corner's from every mode
+set need_fast [dict create]
+set need_slow [dict create]
+proc add_need {corner pin slack} {
+  global need_fast need_slow margin
+  upvar 0 [expr {$corner eq "slow" ? "need_slow" : "need_fast"}] needs
+  set need [expr {$margin - $slack}]
+  if {![dict exists $needs $pin] || [dict get $needs $pin] < $need} {
+    dict set needs $pin $need
+  }
+}
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    add_need $corner [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+}
+foreach file $::env(ECO_NEEDS) {
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    lassign $line corner pin slack
+    add_need $corner $pin $slack
+  }
+  close $in
+}
+
+# timer names hold brackets, which get_pins reads as patterns
+proc timer_pin {name} {
+  return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+}
+
+# chain length per pin
+set chains [dict create]
+set short {}
+set ports {}
+foreach pin [lsort -unique [concat [dict keys $need_fast] [dict keys $need_slow]]] {
+  set sta_pin [timer_pin $pin]
+  if {$sta_pin eq ""} {
+    lappend ports $pin
+    continue
+  }
+  set count 0
+  if {[dict exists $need_fast $pin]} {
+    set count [expr {max($count, int(ceil([dict get $need_fast $pin] / $step_fast)))}]
+  }
+  if {[dict exists $need_slow $pin]} {
+    set count [expr {max($count, int(ceil([dict get $need_slow $pin] / $step_slow)))}]
+  }
+  set setup 1e9
+  foreach path [find_timing_paths -path_delay max -corner slow -to $sta_pin -group_path_count 1 -endpoint_path_count 1] {
+    set setup [get_property $path slack]
+  }
+  set room [expr {int(floor(($setup - $margin) / $step_slow))}]
+  if {$room < $count} {
+    lappend short [list $pin $count $room]
+    set count [expr {max($room, 0)}]
+  }
+  if {$count > 0} {
+    dict set chains $pin $count
+  }
+}
+puts "hold_eco: [dict size $chains] pins get delay chains of [tcl::mathop::+ 0 {*}[dict values $chains]] cells"
+puts "hold_eco: [llength $short] pins with less setup room than their hold miss needs"
+foreach item [lrange [lsort -integer -decreasing -index 1 $short] 0 19] {
+  puts "  short: [lindex $item 0] needs [lindex $item 1] cells, room for [lindex $item 2]"
+}
+puts "hold_eco: [llength $ports] port endpoints left to the constraints' owners: [lrange $ports 0 9]"
+
+# routed database: fillers out and the router told of the edits
+if {$routed} {
+  remove_fillers
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+# chains of delay cells at each pin
+set touched {}
+set index 0
+dict for {pin count} $chains {
+  set iterm [sta::sta_to_db_pin [timer_pin $pin]]
+  set net [$iterm getNet]
+  lappend touched $net
+  lassign [[$iterm getInst] getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set cell [odb::dbInst_create $block $delay_cell hold_eco_$index]
+    set output [odb::dbNet_create $block hold_eco_net_$index]
+    incr index
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    $iterm disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    $iterm connect $output
+    set net $output
+  }
+}
+global_connect
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+# nets of moved cells lose their wires
+if {$routed} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend touched [$iterm getNet]
+        }
+      }
+    }
+  }
+  set destroyed 0
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "hold_eco: $moved cells moved, wires of $destroyed nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb

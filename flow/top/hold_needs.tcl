@@ -1,0 +1,29 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set ::clock_tree_built 1
+read_sdc [file join [file dirname $::env(TOP_SDC_FILE)] freshet_top_$::env(ECO_MODE).sdc]
+
+# routed nets by extraction, the rest by their placement
+if {[string match 5_* $::env(ECO_SOURCE)] || [string match 6_* $::env(ECO_SOURCE)]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+report_worst_slack -min -digits 1
+
+# hold misses of this mode at each loaded corner, by endpoint pin
+set needs [open $::env(ECO_NEEDS) w]
+set count 0
+foreach name $::env(CORNERS) {
+  foreach path [find_timing_paths -path_delay min -corner $name -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    set pin [get_property $path endpoint]
+    puts $needs [list $name [get_full_name $pin] [get_property $path slack]]
+    incr count
+  }
+}
+close $needs
+puts "hold_needs: $count endpoint misses in $::env(ECO_MODE) written to $::env(ECO_NEEDS)"
