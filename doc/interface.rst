@@ -74,30 +74,30 @@ by a request and acknowledge handshake, and the transfer waits, with
 reset an access to a core register ends with ERROR. Registers marked hclk
 answer without wait states.
 
-========  ==================  ======  =====  ==================================================================
-address   register            domain  reset  fields
-========  ==================  ======  =====  ==================================================================
-0x0000    ``ID``              hclk    RO     0x4652_4345
-0x0004    ``HSTATUS``         hclk           bit 0 CORE_RESET (RO, 1 while core_clk logic is in reset);
-                                             bit 1 CORE_RESET_SEEN (write 1 to clear; set by every core reset,
-                                             and 1 after ahb_hresetn)
-0x0008    ``CONTROL``         core    0      bit 0 ENABLE: 1 lets the FFT stream in
-0x0010    ``DMRS``            core           bits 3:0 l_A (2), bits 7:4 l_B (11), bit 8 n_SCID (0),
-                                             bits 31:16 N_ID (0)
-0x0014    ``CRS_CELL``        core           bits 8:0 N_cell (0), bits 29:16 symbol mask (0x0891)
-0x0018    ``CRS_TONES``       core           bits 1:0 phase (0), bits 14:4 low (36), bits 26:16 high (1,235)
-0x001C    ``SLOT``            core           bits 4:0 slot number of the next slot (0)
-0x0020    ``FIT``             core           bits 11:0 lambda_h (256), bits 18:16 tap class (0)
-0x0024    ``TABLE_ADDR``      core    0      bits 8:0 word address of the next table write
-0x0028    ``TABLE_LO``        core    0      bits 31:0 of the next table word
-0x002C    ``TABLE_HI``        core    0      bits 63:32; a write sends {TABLE_HI, TABLE_LO} to TABLE_ADDR in every
-                                             partition and then adds 1 to TABLE_ADDR (wrapping at 512)
-0x0030    ``BIST_CONTROL``    core    0      bit 0 START: write 1 to run memory BIST (ignored while ENABLE is 1
-                                             or a run is going); reads 0
-0x0034    ``BIST_STATUS``     core    0      bit 0 RUNNING, bit 1 DONE (cleared by START)
-0x0038    ``BIST_CYCLES``     core    0      core_clk cycles of the last run, from START to DONE
-0x0040+4p ``SIGNATURE<p>``    core    0      bits 31:0 signature of partition p (p = 0 to 7), valid with DONE
-========  ==================  ======  =====  ==================================================================
+=========  ==================  ======  =====  ==================================================================
+address    register            domain  reset  fields
+=========  ==================  ======  =====  ==================================================================
+0x0000     ``ID``              hclk    RO     0x4652_4345
+0x0004     ``HSTATUS``         hclk           bit 0 CORE_RESET (RO, 1 while core_clk logic is in reset);
+                                              bit 1 CORE_RESET_SEEN (write 1 to clear; set by every core reset,
+                                              and 1 after ahb_hresetn)
+0x0008     ``CONTROL``         core    0      bit 0 ENABLE: 1 lets the FFT stream in
+0x0010     ``DMRS``            core           bits 3:0 l_A (2), bits 7:4 l_B (11), bit 8 n_SCID (0),
+                                              bits 31:16 N_ID (0)
+0x0014     ``CRS_CELL``        core           bits 8:0 N_cell (0), bits 29:16 symbol mask (0x0891)
+0x0018     ``CRS_TONES``       core           bits 1:0 phase (0), bits 14:4 low (36), bits 26:16 high (1,235)
+0x001C     ``SLOT``            core           bits 4:0 slot number of the next slot (0)
+0x0020     ``FIT``             core           bits 11:0 lambda_h (256), bits 18:16 tap class (0)
+0x0024     ``TABLE_ADDR``      core    0      bits 8:0 word address of the next table write
+0x0028     ``TABLE_LO``        core    0      bits 31:0 of the next table word
+0x002C     ``TABLE_HI``        core    0      bits 63:32; a write sends {TABLE_HI, TABLE_LO} to TABLE_ADDR in every
+                                              partition and then adds 1 to TABLE_ADDR (wrapping at 512)
+0x0030     ``BIST_CONTROL``    core    0      bit 0 START: write 1 to run memory BIST (ignored while ENABLE is 1
+                                              or a run is going); reads 0
+0x0034     ``BIST_STATUS``     core    0      bit 0 RUNNING, bit 1 DONE (cleared by START)
+0x0038     ``BIST_CYCLES``     core    0      core_clk cycles of the last run, from START to DONE
+0x0040+4p  ``SIGNATURE<p>``    core    0      bits 31:0 signature of partition p (p = 0 to 7), valid with DONE
+=========  ==================  ======  =====  ==================================================================
 
 Fields not listed read as 0 and ignore writes. ``DMRS``, ``CRS_CELL``,
 ``CRS_TONES``, ``SLOT`` and ``FIT`` read back the value written and take

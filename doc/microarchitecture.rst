@@ -163,27 +163,27 @@ Top
 
 Units and their stagger group (the spine region that they sit in):
 
-==================  =====  =================================================================
-unit                group  function
-==================  =====  =================================================================
-``test_control``    -      counter, ``se_sample`` and ``se_retimed`` flops, four group
-                           ICGs and clock muxes, hclk test mux
-``reset_control``   all    two-flop synchronizer of ``core_rst_n`` and a registered reset
-                           tree with one branch per group
-``fft_ingress``     0      input registers, two-entry skid buffer, ``fft_tready`` register
-``dmrs_gold``       0      one per carrier, DMRS pilot bits for every beat
-``crs_gold``        0      one per carrier, CRS pilot bits for every beat
-``re_fanout``       0-3    beat and pilot pipeline to each partition, the same number of
-                           stages for every partition; ``re_hold`` combine
-``output_aligner``  3      two spine stages per stream, 16-entry queue per stream, aligner
-                           stage, output and skid registers, ``est_hold`` register and its
-                           pipeline to the partitions, beat counters for tuser and tlast
-``ahb_registers``   1      AHB-Lite slave on hclk, ID and HSTATUS, the request and
-                           acknowledge crossing
-``core_registers``  1      the core_clk register file, cfg broadcast and table writes,
-                           waiting for ``cfg_ready``
-``bist_controller`` 1      March C- sequencer, command broadcast, done and signatures
-==================  =====  =================================================================
+===================  =====  =================================================================
+unit                 group  function
+===================  =====  =================================================================
+``test_control``     -      counter, ``se_sample`` and ``se_retimed`` flops, four group
+                            ICGs and clock muxes, hclk test mux
+``reset_control``    all    two-flop synchronizer of ``core_rst_n`` and a registered reset
+                            tree with one branch per group
+``fft_ingress``      0      input registers, two-entry skid buffer, ``fft_tready`` register
+``dmrs_gold``        0      one per carrier, DMRS pilot bits for every beat
+``crs_gold``         0      one per carrier, CRS pilot bits for every beat
+``re_fanout``        0-3    beat and pilot pipeline to each partition, the same number of
+                            stages for every partition; ``re_hold`` combine
+``output_aligner``   3      two spine stages per stream, 16-entry queue per stream, aligner
+                            stage, output and skid registers, ``est_hold`` register and its
+                            pipeline to the partitions, beat counters for tuser and tlast
+``ahb_registers``    1      AHB-Lite slave on hclk, ID and HSTATUS, the request and
+                            acknowledge crossing
+``core_registers``   1      the core_clk register file, cfg broadcast and table writes,
+                            waiting for ``cfg_ready``
+``bist_controller``  1      March C- sequencer, command broadcast, done and signatures
+===================  =====  =================================================================
 
 The crossing carries {write, address, write data} from hclk to core_clk
 with a request level, and {read data, error} back with an acknowledge level

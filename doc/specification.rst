@@ -183,14 +183,14 @@ The table is 512 words of 64 bits in two banks (``cov0`` holds words 0 to
 255, ``cov1`` words 256 to 511). Word address bit 8 selects the bank and bits
 7 to 0 the row.
 
-==================  ======================================  =====================================================
-contents            word address                            layout
-==================  ======================================  =====================================================
-taps, class c,      ``256 c[2] + 32 c[1:0] + 2 l + parity``  T0 I [9:0], T0 Q [19:10], T1 I [29:20], T1 Q [39:30],
-symbol l, parity                                            T2 I [49:40], T2 Q [59:50], bits 63 to 60 unused
-CRS priors, tones   ``256 (q & 1) + 128 + (q >> 1)``        lambda_c(4q + n) in bits 16n + 11 to 16n, unsigned,
-4q to 4q+3                                                  for n = 0 to 3
-==================  ======================================  =====================================================
+==================  =========================================  =====================================================
+contents            word address                               layout
+==================  =========================================  =====================================================
+taps, class c,      ``256 c[2] + 32 c[1:0] + 2 l + parity``     T0 I [9:0], T0 Q [19:10], T1 I [29:20], T1 Q [39:30],
+symbol l, parity                                               T2 I [49:40], T2 Q [59:50], bits 63 to 60 unused
+CRS priors, tones   ``256 (q & 1) + 128 + (q >> 1)``           lambda_c(4q + n) in bits 16n + 11 to 16n, unsigned,
+4q to 4q+3                                                     for n = 0 to 3
+==================  =========================================  =====================================================
 
 The table is not reset, so it must be written after power-up and after every
 BIST run.
@@ -269,9 +269,9 @@ Resets
 ==================  ===========  ================================================================  =====================
 reset               domain       what it clears                                                    minimum length
 ==================  ===========  ================================================================  =====================
-``core_rst_n``      core_clk     every core_clk register of both levels: stream state, partitions,  16 core_clk cycles
-                                 configuration registers (to their reset values), crossings' core
-                                 halves, BIST. SRAM contents are kept.
+``core_rst_n``      core_clk     every core_clk register of both levels: stream state,             16 core_clk cycles
+                                 partitions, configuration registers (to their reset values),
+                                 crossings' core halves, BIST. SRAM contents are kept.
 ``ahb_hresetn``     hclk         the AHB-Lite slave and the crossings' hclk halves                  4 hclk cycles
 ==================  ===========  ================================================================  =====================
 
