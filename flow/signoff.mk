@@ -3,6 +3,7 @@
 # command on each level, then the project's own checks
 SIGNOFF_JOBS ?= 8
 SIGNOFF_VARIANT = base
+SIGNOFF_TOP_VARIANT = final
 
 .PHONY: signoff signoff-partition signoff-top signoff-checks
 
@@ -25,9 +26,9 @@ signoff-partition:
 	signoff run signoff/freshet_partition.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) --record
 
 signoff-top:
-	$(MAKE) FLOW_VARIANT=$(SIGNOFF_VARIANT) top
-	signoff run signoff/freshet_top.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) --record
+	$(MAKE) FLOW_VARIANT=$(SIGNOFF_TOP_VARIANT) top
+	signoff run signoff/freshet_top.toml -D variant=$(SIGNOFF_TOP_VARIANT) -j $(SIGNOFF_JOBS) --record
 
 # every own check runs, and any that fails fails the target
 signoff-checks:
-	$(MAKE) -k PARTITION_VARIANT=$(SIGNOFF_VARIANT) TOP_VARIANT=$(SIGNOFF_VARIANT) checks check-bist-netlist
+	$(MAKE) -k PARTITION_VARIANT=$(SIGNOFF_VARIANT) TOP_VARIANT=$(SIGNOFF_TOP_VARIANT) checks check-bist-netlist

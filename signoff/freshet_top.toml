@@ -1,9 +1,9 @@
-include = ["signoff/freshet_top.limits.toml", "signoff/freshet_top_$views.toml"]
+include = ["signoff/freshet_top.limits.toml", "signoff/freshet_top_$views.toml", "flow/top/bumps.toml"]
 design = "design.json"
 patience = 8
 
 [vars]
-variant = "base"
+variant = "final"
 views = "built"
 partition = "build/partition/results/asap7/freshet_partition/base"
 
