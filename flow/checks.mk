@@ -4,7 +4,7 @@ TOP_VARIANT ?= $(FLOW_VARIANT)
 CHECK_VARIANTS = --partition-variant $(PARTITION_VARIANT) --top-variant $(TOP_VARIANT)
 
 .PHONY: checks check-vt-share check-scan check-scan-shift-partition check-scan-shift-top check-four-state \
-	check-flat-timing check-clock-report check-ir-budget
+	check-flat-timing check-clock-report check-ir-budget check-selftest
 
 checks: check-vt-share check-scan check-scan-shift-partition check-scan-shift-top check-four-state \
 	check-flat-timing check-clock-report check-ir-budget
@@ -32,3 +32,7 @@ check-clock-report:
 
 check-ir-budget:
 	scripts/ir_budget $(CHECK_VARIANTS)
+
+# each own check once on a bad input, which it must fail
+check-selftest:
+	CHECKS_SCRATCH=$(CURDIR)/build/checks_selftest scripts/selftest $(CHECK_VARIANTS)
