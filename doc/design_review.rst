@@ -31,12 +31,13 @@ written.
      - With ``eq_tready`` registered into one flop, the output stage acts on
        the last cycle's ready, so a beat is sent twice or dropped.
      - high
-     - Two-entry output buffer, an output register at the pins and a skid
-       register, in which ``eq_tready`` only selects between next states
-       computed from registers. The first layout of the top had two banks
-       behind a 2:1 mux at each pin; its read pointer's fanout left the
-       ``eq_*`` outputs 23.6 ps short at SS, and the unequal logic depths
-       behind ``eq_tready`` left no window for both hold and setup.
+     - Two-entry output buffer (two banks, a 2:1 mux at each pin) in which
+       ``eq_tready`` moves only the read pointer and valid flags, as a select
+       between next states computed from registers. The read pointer has a
+       copy for each partition's slice of the pin mux. In the first layout of
+       the top, one pointer drove all 194 mux selects and left the ``eq_*``
+       outputs 23.6 ps short at SS, and the unequal logic depths behind
+       ``eq_tready`` left no window for both hold and setup.
      - Bench run ``backpressure`` (single-cycle pulses and long stalls, every
        beat once and in order); ``eq_*`` port budgets in sign-off timing.
    * - R3

@@ -176,7 +176,7 @@ unit                 group  function
 ``re_fanout``        0-3    beat and pilot pipeline to each partition, the same number of
                             stages for every partition; ``re_hold`` combine
 ``output_aligner``   3      two spine stages per stream, 16-entry queue per stream, aligner
-                            stage, output and skid registers, ``est_hold`` register and its
+                            stage, two-entry output buffer, ``est_hold`` register and its
                             pipeline to the partitions, beat counters for tuser and tlast
 ``ahb_registers``    1      AHB-Lite slave on hclk, ID and HSTATUS, the request and
                             acknowledge crossing

@@ -229,10 +229,10 @@ estimate per stream per cycle, so a fourth lane shortens only the fit.
 Back-pressure
 ~~~~~~~~~~~~~
 
-The output buffer at the east edge has two entries, an output register that
-drives the ``eq_*`` pins and a skid register behind it. ``eq_tready`` selects
-between next states computed from registers, for the two valid flags, the
-marker bits and the enables of the two registers' clock gates. Each stream has a 16-entry aligner
+The output buffer at the east edge has two entries, and ``eq_tready`` moves
+only its read pointer and valid flags. It selects between next states computed
+from registers, so that all its paths are one mux long. The read pointer is
+kept once for the flags and once for each partition's slice of the pin mux. Each stream has a 16-entry aligner
 queue, and ``est_hold`` is a register, high while a queue holds 8 or more
 estimates, so an empty queue never holds the partitions and a receiver that
 waits for ``eq_tvalid`` before it raises ``eq_tready`` is served. A partition
@@ -387,8 +387,8 @@ Timing budgets
 ================  ===================  ===========================================================
 path              inside the block     structure
 ================  ===================  ===========================================================
-``eq_*`` out      1.0 - 0.65 - 0.03    output register at the east edge, buffer
-``eq_tready`` in  0.32 ns              2:1 select into valid flags, markers and two gate enables
+``eq_*`` out      1.0 - 0.65 - 0.03    two bank registers at the east edge, one 2:1 mux, buffer
+``eq_tready`` in  0.32 ns              one 2:1 select into the read pointers and valid flags
 ``fft_*``         0.52 ns              registers at the west edge
 AHB-Lite          1.325 ns             slave above the south pins
 coefficient read  1 cycle              SRAM 218 ps (240 ps derated), wire, 2:1 bank mux, operand

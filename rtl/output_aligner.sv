@@ -34,24 +34,22 @@ module output_aligner
   logic [11:0]                    beat_in_symbol;
   logic [3:0]                     symbol;
   logic                           aligned_clk;
-  logic                           out_valid;
-  logic                           skid_valid;
-  logic                           load_out;
-  logic                           load_skid;
-  logic [BEAT_WIDTH-3:0]          out_word;
-  logic [BEAT_WIDTH-3:0]          skid_word;
-  logic [1:0]                     out_marker;
-  logic [1:0]                     skid_marker;
-  logic                           out_clk;
-  logic                           skid_clk;
+  logic [1:0][BEAT_WIDTH-1:0]     bank;
+  logic [1:0]                     bank_valid;
+  logic [1:0]                     valid_kept;
+  logic [1:0]                     valid_sent;
+  logic                           write_bank;
+  logic                           read_bank;
+  logic                           read_next;
+  logic [PARTITIONS-1:0]          read_slice;
 
   assign clk = group_clk[3];
   assign rst = group_rst[3];
 
   // each queue hands its head to the aligner stage, or the arriving estimate when it is
   // empty, so a tone passes with no queue cycle while the queues are empty. queue entries,
-  // the aligner stage and the output registers load through clock gates, which saves a
-  // hold mux on each of their 3,650 flops.
+  // the aligner stage and the banks load through clock gates, which saves a hold mux on
+  // each of their 3,650 flops.
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_stream
     logic [ALIGN_DEPTH-1:0][23:0] entries;
     logic [POINTER_WIDTH-1:0]     write_pointer;
@@ -161,7 +159,7 @@ module output_aligner
   end
 
   // aligner stage
-  assign move = aligned_valid && !skid_valid;
+  assign move = aligned_valid && !bank_valid[write_bank];
   assign advance = &available && (!aligned_valid || move);
 
   clock_gate u_aligned_gate (
@@ -196,62 +194,89 @@ module output_aligner
   end
 
   // output buffer
-  // the output register drives the eq_* pins straight, and the skid register takes a beat
-  // that arrives while the receiver stalls. eq_tready only selects between next states
-  // computed from registers, so its paths to the valid flags, the marker enables and the
-  // two clock-gate enables have the same length.
-  assign load_out = eq_tready ? (out_valid ? move || skid_valid : move) : move && !out_valid;
-  assign load_skid = !eq_tready && move && out_valid;
-
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (load_out),
-    .test_enable (scan_enable),
-    .gated_clk   (out_clk)
-  );
-
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (load_skid),
-    .test_enable (scan_enable),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_word <= skid_valid ? skid_word : aligned_beat[BEAT_WIDTH-3:0];
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_word <= aligned_beat[BEAT_WIDTH-3:0];
-  end
-
   // the tuser and tlast bits sit on the free clock with a reset, so that no
   // marker pin is unknown before the first beat
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic                      bank_clk;
+    logic [BEAT_WIDTH-3:0]     word;
+    logic [1:0]                marker;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (move && write_bank == 1'(b)),
+      .test_enable (scan_enable),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      word <= aligned_beat[BEAT_WIDTH-3:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        marker <= 2'b00;
+      end else if (move && write_bank == 1'(b)) begin
+        marker <= aligned_beat[BEAT_WIDTH-1:BEAT_WIDTH-2];
+      end
+    end
+
+    assign bank[b] = {marker, word};
+  end
+
+  // eq_tready selects between next states computed from registers only, so that its
+  // shortest and longest paths to the valid flags and read pointers are one mux apart
+  always_comb begin
+    valid_kept = bank_valid;
+    if (move) begin
+      valid_kept[write_bank] = 1'b1;
+    end
+    valid_sent = valid_kept;
+    if (eq_tvalid) begin
+      valid_sent[read_bank] = 1'b0;
+    end
+  end
+
+  assign read_next = eq_tready ? read_bank ^ eq_tvalid : read_bank;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_marker <= 2'b00;
-      skid_marker <= 2'b00;
+      bank_valid <= 2'b00;
+      write_bank <= 1'b0;
     end else begin
-      if (load_out) begin
-        out_marker <= skid_valid ? skid_marker : aligned_beat[BEAT_WIDTH-1:BEAT_WIDTH-2];
-      end
-      if (load_skid) begin
-        skid_marker <= aligned_beat[BEAT_WIDTH-1:BEAT_WIDTH-2];
+      bank_valid <= eq_tready ? valid_sent : valid_kept;
+      if (move) begin
+        write_bank <= !write_bank;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      out_valid <= eq_tready ? move || skid_valid : out_valid || move;
-      skid_valid <= eq_tready ? 1'b0 : skid_valid || move && out_valid;
-    end
+  // the read pointer is kept once for the flags and once for each partition's slice of
+  // the pin mux, in instances of their own, which synthesis does not merge
+  spine_control #(
+    .WIDTH  (1),
+    .STAGES (1)
+  ) u_read (
+    .clk (clk),
+    .rst (rst),
+    .in  (read_next),
+    .out (read_bank)
+  );
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_read
+    spine_control #(
+      .WIDTH  (1),
+      .STAGES (1)
+    ) u_slice (
+      .clk (clk),
+      .rst (rst),
+      .in  (read_next),
+      .out (read_slice[p])
+    );
+
+    assign eq_tdata[24*p +: 24] = read_slice[p] ? bank[1][24*p +: 24] : bank[0][24*p +: 24];
   end
 
-  assign eq_tvalid = out_valid;
-  assign {eq_tuser, eq_tlast, eq_tdata} = {out_marker, out_word};
+  assign eq_tvalid = bank_valid[read_bank];
+  assign {eq_tuser, eq_tlast} = read_bank ? bank[1][BEAT_WIDTH-1 -: 2] : bank[0][BEAT_WIDTH-1 -: 2];
 
 endmodule
