@@ -49,6 +49,12 @@ dict for {clock pins} [::clock_arrival::latencies] {
 }
 close $output
 
+# register clock pins, SRAMs included
+set registers [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set registers $pin 1
+}
+
 # clock network from each source forward, up to the register clock pins
 set pending {}
 foreach clock [all_clocks] {
@@ -67,7 +73,13 @@ for {set next 0} {$next < [llength $pending]} {incr next} {
     set edges [$vertex out_edge_iterator]
     while {[$edges has_next]} {
       set edge [$edges next]
-      if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      set role [$edge role]
+      if {$role in {"Reg Clk to Q" "Latch En to Q"}} {
+        continue
+      }
+      # a clock gate's latch is in no register list, but its enable check hangs on the clock pin
+      if {$role in {setup hold}} {
+        dict set registers $pin 1
         continue
       }
       set to [$edge to_pin]
@@ -83,7 +95,8 @@ set output [open $::env(CLOCK_SLEWS) w]
 dict for {pin _} $seen {
   set slew [get_property $pin slew_max]
   if {$slew ne ""} {
-    puts $output "[format %.2f $slew] [sta::get_full_name $pin]"
+    set kind [expr {[dict exists $registers $pin] ? "register" : "network"}]
+    puts $output "[format %.2f $slew] $kind [sta::get_full_name $pin]"
   }
 }
 close $output

@@ -4,7 +4,7 @@ import results
 from results import CheckError
 
 CORNERS = ("slow", "fast")
-SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF"}
+SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF", "typical": "TT"}
 PARTITIONS = 8
 MEMORIES = ("fakeram_256x128.lib", "fakeram_256x64.lib")
 CLOCKED_STAGES = ("4_cts", "5_route", "6_final")
@@ -33,18 +33,23 @@ def level_source(level, variant, signoff, directory, corners=CORNERS):
     # sign-off's files first
     if signoff and os.path.isfile(os.path.join(signoff, "layout/final.v")):
         spefs = {corner: os.path.join(signoff, "parasitics", f"{SIGNOFF_CORNERS[corner]}.spef") for corner in corners}
+        notes = []
+        if "typical" in spefs and not os.path.isfile(spefs["typical"]):
+            spefs["typical"] = os.path.join(signoff, "parasitics", f"{SIGNOFF_CORNERS['slow']}.spef")
+            notes.append(f"{level} has no typical parasitics from sign-off, so the typical corner reads "
+                         f"{SIGNOFF_CORNERS['slow']}.spef")
         missing = [path for path in spefs.values() if not os.path.isfile(path)]
         if missing:
             raise CheckError(f"{signoff} has a final netlist but no {', '.join(missing)}")
-        return {"netlist": os.path.join(signoff, "layout/final.v"), "spef": spefs, "clocked": True,
+        return {"netlist": os.path.join(signoff, "layout/final.v"), "spef": spefs, "clocked": True, "notes": notes,
                 "note": f"sign-off's final netlist and per-corner parasitics from {os.path.relpath(signoff, results.ROOT)}"}
 
     folder = results.results(level, variant)
     final = os.path.join(folder, "6_final.v")
     spef = os.path.join(folder, "6_final.spef")
     if os.path.isfile(final) and os.path.isfile(spef):
-        return {"netlist": final, "spef": {corner: spef for corner in corners}, "clocked": True,
-                "note": "6_final.v with 6_final.spef (one extraction for both corners)"}
+        return {"netlist": final, "spef": {corner: spef for corner in corners}, "clocked": True, "notes": [],
+                "note": "6_final.v with 6_final.spef (one extraction for every corner)"}
 
     stage, database = results.newest_database(level, variant)
     netlist = os.path.join(directory, f"{level}_{stage}.v")
@@ -56,10 +61,10 @@ def level_source(level, variant, signoff, directory, corners=CORNERS):
         results.openroad(script(directory, "extract.tcl", EXTRACT), os.path.join(directory, f"{level}_extract.log"),
                          {"TIMING_DATABASE": database, "TIMING_SPEF_OUT": extracted,
                           "TIMING_RULES": os.path.join(results.PLATFORM, "rcx_patterns.rules")})
-        return {"netlist": netlist, "spef": {corner: extracted for corner in corners}, "clocked": True,
-                "note": f"{stage}.odb, extracted here for both corners"}
+        return {"netlist": netlist, "spef": {corner: extracted for corner in corners}, "clocked": True, "notes": [],
+                "note": f"{stage}.odb, extracted here for every corner"}
     clocks = "propagated clocks" if clocked else "ideal clocks"
-    return {"netlist": netlist, "spef": None, "clocked": clocked,
+    return {"netlist": netlist, "spef": None, "clocked": clocked, "notes": [],
             "note": f"{stage}.odb without parasitics (not routed yet), {clocks}"}
 
 
@@ -83,15 +88,21 @@ def sources(arguments, directory, corners=CORNERS):
                                  directory, corners)}
     for level, source in found.items():
         print(f"{level}: {source['note']}")
+        for note in source["notes"]:
+            print(f"note: {note}")
     return found
 
 
-def flat_spef(found, corner):
-    if not (found["top"]["spef"] and found["partition"]["spef"]):
+def flat_spef(found, corner, partial=False):
+    # one level's parasitics alone are read only with partial
+    if not partial and not (found["top"]["spef"] and found["partition"]["spef"]):
         return []
-    spef = ["-", found["top"]["spef"][corner]]
-    for p in range(PARTITIONS):
-        spef += [f"u_partition_{p}", found["partition"]["spef"][corner]]
+    spef = []
+    if found["top"]["spef"]:
+        spef += ["-", found["top"]["spef"][corner]]
+    if found["partition"]["spef"]:
+        for p in range(PARTITIONS):
+            spef += [f"u_partition_{p}", found["partition"]["spef"][corner]]
     return spef
 
 
