@@ -204,15 +204,34 @@ foreach iterm [[$top getNet] getITerms] {
     set gate [$iterm getInst]
   }
 }
-foreach iterm [$gate getITerms] {
-  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal] && [regexp {^(u_test_control/|scan_enable_delay_)} [[$driver getInst] getName]]} {
-      set trunk $iterm
+
+# the gate input whose net leads back, through buffers that repair or an
+# earlier pass put in, to the retiming flop in u_test_control
+proc origin {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq "" || [string match u_test_control/* [$driver getName]]} {
+      return [expr {$driver eq "" ? "" : [$driver getName]}]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [$input getNet]
   }
+}
+foreach iterm [$gate getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match u_test_control/* [origin [$iterm getNet]]]} {
+    set trunk $iterm
+  }
+}
+if {![info exists trunk]} {
+  error "test_skew.tcl: no input of [$gate getName] leads back to u_test_control"
 }
 delay_until_met $trunk [get_cells u_test_control/scan_enable_retimed*] {/(SE|scan_enable)$} scan_enable_delay
 
