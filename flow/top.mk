@@ -68,6 +68,7 @@ top-route:
 	$(TOP_ORFS) route
 
 top-finish:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/names.tcl RUN_LOG_NAME_STEM=5_5_names NAMES_STAGE=5_route
 	$(TOP_ORFS) finish
 
 top-bumps: top-floorplan

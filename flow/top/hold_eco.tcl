@@ -106,17 +106,26 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 
-# chains of delay cells at each pin
+# chains of delay cells at each pin, named by the stage that they join
 set touched {}
 set index 0
+set prefix hold_eco[lindex [split $::env(ECO_SOURCE) _] 0]
 dict for {pin count} $chains {
   set iterm [sta::sta_to_db_pin [timer_pin $pin]]
+  if {$iterm eq "NULL"} {
+    set slash [string last / $pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]] eq "NULL"} {
+      puts "hold_eco: no database pin for $pin, left unrepaired"
+      continue
+    }
+  }
   set net [$iterm getNet]
   lappend touched $net
   lassign [[$iterm getInst] getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
-    set cell [odb::dbInst_create $block $delay_cell hold_eco_$index]
-    set output [odb::dbNet_create $block hold_eco_net_$index]
+    set cell [odb::dbInst_create $block $delay_cell ${prefix}_$index]
+    set output [odb::dbNet_create $block ${prefix}_net_$index]
     incr index
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED

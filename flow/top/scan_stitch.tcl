@@ -38,7 +38,7 @@ proc clock_group {inst} {
 # the test-control flops form their own chain in the RTL, so their scan
 # inputs are tied off
 set tie [placed_buffer $block TIELOx1_ASAP7_75t_R test_control_scan_tie 0 0]
-set tied [odb::dbNet_create $block test_control_scan_tie]
+set tied [odb::dbNet_create $block test_control_scan_tie_net]
 [$tie findITerm L] connect $tied
 set groups {{} {} {} {}}
 foreach inst [$block getInsts] {
