@@ -22,7 +22,6 @@ top:
 	$(MAKE) top-place
 	$(MAKE) top-cts
 	$(MAKE) top-route
-	$(MAKE) top-eco
 	$(MAKE) top-finish
 
 top-synth:
@@ -60,7 +59,9 @@ top-hold:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/hold_eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEP)_hold_eco \
 		ECO_SOURCE=$(ECO_SOURCE) ECO_TARGET=$(ECO_SOURCE) ECO_NEEDS="$(TOP_HOLD_NEEDS)" $(TOP_HOLD)
 
-# the last hold misses, by ECO on the routed database
+# the last hold misses, by ECO on the routed database; on the final top the
+# incremental route did not converge (328,000 markers early in its first
+# pass after 6,229 cells and 2,010 moves), so make top leaves it out
 top-eco:
 	$(MAKE) top-hold ECO_SOURCE=5_route ECO_STEP=5_4
 

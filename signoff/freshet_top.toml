@@ -59,3 +59,48 @@ output_ns = [0.0, 4.0]
 module = "core_registers"
 text = ["default: begin"]
 reason = "the crossing's state register never takes codes 5 to 7"
+
+# register crossing between hclk and core_clk (Interfaces, AHB-Lite register
+# file): four-phase request and acknowledge levels, each through a
+# two-flop synchronizer, with the words held while their level is up
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.request", "u_core_registers.acknowledge"]
+modes = ["func"]
+reason = "request and acknowledge levels of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.request_data", "u_ahb_registers.request_index", "u_ahb_registers.request_write"]
+modes = ["func"]
+reason = "held while the request level is up, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_registers.acknowledge_data"]
+to = ["u_ahb_registers.ahb_hrdata"]
+modes = ["func"]
+reason = "held while the acknowledge level is up, taken on the synchronized acknowledge"
+
+# the core reset seen from hclk, which ends a waiting transfer with ERROR
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.g_branch[1].branch_rst"]
+to = ["u_ahb_registers.u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "registered core reset into the hclk domain"
+
+# core_rst_n is asynchronous at the pin (Specification, Resets); the test
+# modes hold it high by case analysis
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_control.u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "asynchronous core reset into its two-flop synchronizer"
+
+# AHB-Lite inputs that the slave ignores (Interfaces, top ports)
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every beat is decoded alone, no protection level is checked, and a transfer is any with htrans[1] high (NONSEQ and SEQ alike, IDLE and BUSY alike)"
