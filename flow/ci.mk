@@ -58,7 +58,7 @@ test-flow-top:
 
 # pictures for the documents, from the flows' own images
 .PHONY: doc-images
-TOP_PICTURE_VARIANT ?= margin
+TOP_PICTURE_VARIANT ?= final
 doc-images:
 	convert $(PARTITION_REPORTS)/final_all.webp.png -resize 400x -strip -colors 128 doc/images/partition.png
 	convert $(PARTITION_REPORTS)/final_placement.webp.png -resize 400x -strip -colors 128 doc/images/partition_placement.png
