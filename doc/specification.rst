@@ -411,3 +411,8 @@ and ingest buffer hold more state than the plan counted. Nothing was cut or
 padded to reach a size. The SRAM area of a partition is 3 x 16.72 x 84 + 2 x
 16.72 x 42 = 5,618 um2. The outline chosen at RTL freeze is given in the
 implementation notes.
+
+The RTL is frozen at commit 1153df9, whose last change was the output
+buffer's read pointer and ``eq_tready`` select (the first layout of the top
+called for it). After freeze, an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
