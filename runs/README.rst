@@ -81,3 +81,21 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - not run
      - not run
      - 165,701 with partitions
+   * - `top-base <top-base.rst>`_
+     - top
+     - detailed route, stopped
+     - -23.6 (clock tree); +0.0 (global route)
+     - -1,185 (clock tree)
+     - -56.6 (func, FF), -103.3 (capture, FF)
+     - 0
+     - not run
+     - 165,666 with partitions
+   * - `top-final <top-final.rst>`_
+     - top
+     - GDS and a whole sign-off run
+     - +20.8 (sign-off, SS); -6.3 at outputs
+     - -66.5 (outputs)
+     - -42.6 (func, SS), -67.3 (test modes, SS)
+     - 0
+     - 0
+     - 165,882 with partitions (cells 6,241)
