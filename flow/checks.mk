@@ -4,10 +4,10 @@ TOP_VARIANT ?= $(FLOW_VARIANT)
 CHECK_VARIANTS = --partition-variant $(PARTITION_VARIANT) --top-variant $(TOP_VARIANT)
 
 .PHONY: checks check-vt-share check-scan check-scan-shift-partition check-scan-shift-top check-four-state \
-	check-flat-timing check-clock-report check-ir-budget check-selftest
+	check-flat-timing check-clock-report check-ir-budget check-selftest check-well-taps
 
 checks: check-vt-share check-scan check-scan-shift-partition check-scan-shift-top check-four-state \
-	check-flat-timing check-clock-report check-ir-budget
+	check-flat-timing check-clock-report check-ir-budget check-well-taps
 
 check-vt-share:
 	scripts/vt_share $(CHECK_VARIANTS)
@@ -36,3 +36,8 @@ check-ir-budget:
 # each own check once on a bad input, which it must fail
 check-selftest:
 	CHECKS_SCRATCH=$(CURDIR)/build/checks_selftest scripts/selftest $(CHECK_VARIANTS)
+
+# n-well taps of the top's GDS, hardened blocks included; the klayout
+# module comes with $(PYTHON_EXE)
+check-well-taps:
+	$(PYTHON_EXE) scripts/well_taps $(CHECK_VARIANTS)
