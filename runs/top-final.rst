@@ -83,7 +83,9 @@ on DRC, routing, equivalence, gate-level simulation, power or IR drop.
      - scan-input slews up to 0.95 ns at 61 pins; 258 scan ports without a
        buffer
    * - lvs
-     - 3,320 n-wells inside the partitions' outlines reach no tap
+     - 3,320 n-wells reported untapped, about the 3,520 inside the partitions;
+       ``scripts/well_taps``, counting taps at any depth, finds all 3,590
+       tapped (a 'tool:' row)
    * - levels
      - the partition's whole run predated the output-aligner change, which
        is outside the partition but in its bench's files
