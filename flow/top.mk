@@ -13,7 +13,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-hold top-route top-eco top-finish top-bumps top-image top-timing
+.PHONY: top top-synth top-floorplan top-place top-cts top-hold top-route top-repair top-eco top-finish top-bumps top-image top-timing
 
 # the whole top, one step after the other
 top:
@@ -22,6 +22,7 @@ top:
 	$(MAKE) top-place
 	$(MAKE) top-cts
 	$(MAKE) top-route
+	$(MAKE) top-repair
 	$(MAKE) top-finish
 
 top-synth:
@@ -58,6 +59,12 @@ top-hold:
 	done
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/hold_eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEP)_hold_eco \
 		ECO_SOURCE=$(ECO_SOURCE) ECO_TARGET=$(ECO_SOURCE) ECO_NEEDS="$(TOP_HOLD_NEEDS)" $(TOP_HOLD)
+
+# scan ports, test_clk's registers and the slews that repair left under case
+# analysis, by ECO on the routed database
+top-repair:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/repair_eco.tcl RUN_LOG_NAME_STEM=5_6_repair \
+		ECO_SOURCE=5_route ECO_TARGET=5_route
 
 # the last hold misses, by ECO on the routed database; on the final top the
 # incremental route did not converge (328,000 markers early in its first
