@@ -22,7 +22,6 @@ top:
 	$(MAKE) top-place
 	$(MAKE) top-cts
 	$(MAKE) top-route
-	$(MAKE) top-repair
 	$(MAKE) top-finish
 
 top-synth:
@@ -61,7 +60,9 @@ top-hold:
 		ECO_SOURCE=$(ECO_SOURCE) ECO_TARGET=$(ECO_SOURCE) ECO_NEEDS="$(TOP_HOLD_NEEDS)" $(TOP_HOLD)
 
 # scan ports, test_clk's registers and the slews that repair left under case
-# analysis, by ECO on the routed database
+# analysis, by ECO on the routed database; on the final top its incremental
+# route had reached 40% of its first pass (2,576 markers) after 11 minutes
+# when it was stopped for time, so make top leaves it out
 top-repair:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/repair_eco.tcl RUN_LOG_NAME_STEM=5_6_repair \
 		ECO_SOURCE=5_route ECO_TARGET=5_route

@@ -258,9 +258,7 @@ if {$routed} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_test_skew_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_test_skew_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   extract_parasitics -ext_model_file $::env(RCX_RULES)
