@@ -89,6 +89,12 @@ three corner parasitics of each level come from one extraction.
        11.62 (1.66%). VSS workload 1.27 (0.18%) + 12.40 (1.77%) = 13.67
        (1.95%), shift 1.09 + 9.41 = 10.50 (1.50%)
      - ``taskset -c 0-3 make check-ir-budget``
+   * - ``well_taps``
+     - top ``6_final.gds``, partitions included
+     - PASS
+     - 3,590 n-wells, 22,110 tap cells at any depth, 0 n-wells without a
+       tap
+     - ``make check-well-taps``
 
 Flat timing
 -----------

@@ -90,8 +90,18 @@ on DRC, routing, equivalence, gate-level simulation, power or IR drop.
      - the partition's whole run predated the output-aligner change, which
        is outside the partition but in its bench's files
 
-Every miss stands in signoff/pending with its cause. The partition's whole
-run was repeated on the frozen RTL for ``levels``.
+Every miss stands in signoff/pending with its cause.
+
+A second routed ECO (``make top-repair``) put buffers at the 258 scan ports
+and at test_clk's three registers, and design repair added 41 buffers on
+20 nets with the scan ports' case analysis lifted. Legalisation moved 109
+cells, and 326 nets lost their wires. The incremental detailed route had
+reached 40% of its first pass with 2,576 markers after 11 minutes when it
+was stopped for lack of time, and the database above stands.
+
+The partition's whole run was repeated on the frozen RTL (SIGNOFF PASS, 28
+checks), and the top's whole run repeated after it with the pending list in
+place (build/signoff/freshet_top_frozen).
 
 Causes that the next pass takes up
 ----------------------------------
