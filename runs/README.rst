@@ -92,7 +92,7 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 165,666 with partitions
    * - `top-final <top-final.rst>`_
      - top
-     - GDS and a whole sign-off run
+     - GDS and a whole sign-off run (OPEN, 26 passed)
      - +20.8 (sign-off, SS); -6.3 at outputs
      - -66.5 (outputs)
      - -42.6 (func, SS), -67.3 (test modes, SS)

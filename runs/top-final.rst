@@ -101,7 +101,9 @@ was stopped for lack of time, and the database above stands.
 
 The partition's whole run was repeated on the frozen RTL (SIGNOFF PASS, 28
 checks), and the top's whole run repeated after it with the pending list in
-place (build/signoff/freshet_top_frozen).
+place (``--out build/signoff/freshet_top_frozen``): SIGNOFF OPEN, 26 checks
+passed, ``levels`` among them, and ``lvs``, ``slack``, ``clocks`` and
+``electrical`` open, with the same figures as the first run.
 
 Causes that the next pass takes up
 ----------------------------------
