@@ -32,3 +32,14 @@ name = ["*"]
 modes = ["func", "shift", "capture"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 19850
+max = 20050
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_height_um / die_width_um"
+min = 1.15
+max = 1.25

@@ -76,3 +76,7 @@ load_ff = 10.0
 figure = "lane_slot_cycles"
 value = "bench_slot_cycles * min(bench_mac_lanes, 3) / 3"
 max = 40000
+
+[[goal]]
+figure = "die_area_um2"
+max = 200800
