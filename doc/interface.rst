@@ -1,178 +1,343 @@
 Interfaces of FRESHET-CE
 ========================
 
-This document gives what is seen at the ports and registers of both levels.
-The function behind them is in the FRESHET-CE specification.
+This document gives what is seen at the ports and registers of both levels,
+as the frozen RTL implements it. The function behind them is in the
+FRESHET-CE specification. Where the RTL and the specification differ, the
+RTL's behaviour is written here and the difference is given in a note.
 
 Top-level ports
 ---------------
 
-=========================  =====  ======  ====================  ======================================================
-port                       dir    width   clock                 function
-=========================  =====  ======  ====================  ======================================================
-``core_clk``               in     1                             1.0 GHz processing clock
-``hclk``                   in     1                             400 MHz AHB-Lite clock, asynchronous to core_clk
-``test_clk``               in     1                             400 MHz test clock, toggled only in test
-``core_rst_n``             in     1       asynchronous          low resets the core_clk domain
-``fft_tdata``              in     192     core_clk              lane p (bits 24p+23 to 24p) is stream p: I then Q
-``fft_tvalid``             in     1       core_clk              AXI4-Stream TVALID
-``fft_tlast``              in     1       core_clk              last beat of a symbol
-``fft_tuser``              in     1       core_clk              first beat of a slot
-``fft_tready``             out    1       core_clk              AXI4-Stream TREADY, from a register
-``eq_tdata``               out    192     core_clk              lane p is the estimate of stream p: I then Q
-``eq_tvalid``              out    1       core_clk              AXI4-Stream TVALID
-``eq_tlast``               out    1       core_clk              tone 1,271, port 1 of each symbol
-``eq_tuser``               out    1       core_clk              first estimate of a slot
-``eq_tready``              in     1       core_clk              AXI4-Stream TREADY
-``ahb_hresetn``            in     1       hclk                  AHB-Lite reset, deasserted synchronously
-``ahb_hsel``               in     1       hclk                  slave select
-``ahb_haddr``              in     16      hclk                  byte address
-``ahb_htrans``             in     2       hclk                  IDLE, BUSY, NONSEQ, SEQ
-``ahb_hwrite``             in     1       hclk                  write
-``ahb_hsize``              in     3       hclk                  only 2 (word) is accepted
-``ahb_hburst``             in     3       hclk                  ignored, every beat is decoded alone
-``ahb_hprot``              in     4       hclk                  ignored
-``ahb_hwdata``             in     32      hclk                  write data, one cycle after the address
-``ahb_hready``             in     1       hclk                  previous transfer complete
-``ahb_hreadyout``          out    1       hclk                  low while a transfer waits
-``ahb_hrdata``             out    32      hclk                  read data
-``ahb_hresp``              out    1       hclk                  1 for ERROR (two-cycle response)
-``scan_mode``              in     1       static                1 selects the test clocks
-``scan_enable``            in     1       se_sample             1 shifts, 0 captures, sampled once per 10 ns
-``scan_divider_enable``    in     1       test_clk              1 shifts the test-control chain; 0 in every mode
-``scan_in``                in     N       shift_clk of group    chain inputs
-``scan_out``               out    N       shift_clk of group    chain outputs, 0 while scan_mode is 0
-=========================  =====  ======  ====================  ======================================================
+The "in reset" column gives the value that an output takes while its domain
+is in reset. Outputs marked "not reset" are undefined until first written.
 
-N is ``8 SCAN_CHAINS + 4 TOP_CHAINS + 1`` (the partitions' chains, the spine
-regions' chains and the test-control chain), with both counts set in
-``freshet_pkg``. The chain and stagger-group map lists every chain.
+=========================  =====  ======  ====================  ============  ==================================================
+port                       dir    width   clock                 in reset      function
+=========================  =====  ======  ====================  ============  ==================================================
+``core_clk``               in     1                                           1.0 GHz processing clock
+``hclk``                   in     1                                           400 MHz AHB-Lite clock, asynchronous to core_clk
+``test_clk``               in     1                                           400 MHz test clock, held low in function
+``core_rst_n``             in     1       asynchronous                        low resets the core_clk domain
+``fft_tdata``              in     192     core_clk                            lane p (bits 24p+23 to 24p) is stream p, I above Q
+``fft_tvalid``             in     1       core_clk                            AXI4-Stream TVALID
+``fft_tlast``              in     1       core_clk                            last beat of a symbol
+``fft_tuser``              in     1       core_clk                            first beat of a slot
+``fft_tready``             out    1       core_clk              0             AXI4-Stream TREADY, from a register
+``eq_tdata``               out    192     core_clk              not reset     lane p is the estimate of stream p, I above Q
+``eq_tvalid``              out    1       core_clk              0             AXI4-Stream TVALID
+``eq_tlast``               out    1       core_clk              0             tone 1,271, port 1 of each symbol
+``eq_tuser``               out    1       core_clk              0             first estimate of a slot
+``eq_tready``              in     1       core_clk                            AXI4-Stream TREADY
+``ahb_hresetn``            in     1       hclk                                synchronous reset of the hclk domain, low active
+``ahb_hsel``               in     1       hclk                                slave select
+``ahb_haddr``              in     16      hclk                                byte address, all 16 bits decoded
+``ahb_htrans``             in     2       hclk                                NONSEQ and SEQ start a transfer, IDLE and BUSY not
+``ahb_hwrite``             in     1       hclk                                write
+``ahb_hsize``              in     3       hclk                                only 2 (word) is accepted
+``ahb_hburst``             in     3       hclk                                not read, every beat is decoded alone
+``ahb_hprot``              in     4       hclk                                not read
+``ahb_hwdata``             in     32      hclk                                write data, in the data phase
+``ahb_hready``             in     1       hclk                                the previous transfer on the bus is complete
+``ahb_hreadyout``          out    1       hclk                  1             low while a transfer waits
+``ahb_hrdata``             out    32      hclk                  not reset     read data, valid with ``ahb_hreadyout`` high
+``ahb_hresp``              out    1       hclk                  0             1 for ERROR (two-cycle response)
+``scan_mode``              in     1       static                              1 selects the test clocks and opens ``scan_out``
+``scan_enable``            in     1       se_sample                           1 shifts, 0 captures, sampled once per 10 ns
+``scan_divider_enable``    in     1       test_clk                            1 shifts the test-control chain, 0 in every mode
+``scan_in``                in     181     shift_clk of group                  chain inputs
+``scan_out``               out    181     shift_clk of group    see text      chain outputs, 0 while ``scan_mode`` is 0
+=========================  =====  ======  ====================  ============  ==================================================
+
+``scan_in`` and ``scan_out`` are ``8 SCAN_CHAINS + 4 TOP_CHAINS + 1`` wide
+(16 and 13 in ``freshet_pkg``): the partitions' chains, the spine regions'
+chains and the test-control chain (bit 180, on test_clk). The chain and
+stagger-group map lists every chain. In the RTL the chains are not yet
+stitched, so ``scan_out`` is 0 in every mode except bit 180, which shows the
+test-control chain while ``scan_mode`` is 1.
+
+In function ``scan_mode``, ``scan_divider_enable``, ``scan_in`` and
+``test_clk`` are held at 0. ``scan_enable`` reaches the design only through
+``scan_mode``, so its value does not matter in function.
 
 Streams
 -------
 
-Both streams follow AXI4-Stream: a beat moves in a cycle in which TVALID and
-TREADY are both high, a source never waits for TREADY before raising TVALID,
-and TVALID, once high, stays high with the beat unchanged until it moves.
-``fft_tready`` is low while ``CONTROL.ENABLE`` is 0, during memory BIST,
-while core_clk logic is in reset and while any partition holds ``re_hold``.
+Both streams follow AXI4-Stream. A beat moves in a cycle in which TVALID
+and TREADY are both high. A source never waits for TREADY before raising
+TVALID, and TVALID, once high, stays high with the beat unchanged until it
+moves.
+
+``fft_tready`` is a register. It is low while ``CONTROL.ENABLE`` is 0, while
+memory BIST runs, while core_clk logic is in reset and while any partition
+holds ``re_hold``. A write of ENABLE reaches ``fft_tready`` two core_clk
+cycles after the register changes. ENABLE = 0 pauses the stream at a beat
+boundary. Beats already taken are processed, and the slot carries on from
+the next beat when ENABLE returns to 1.
+
 ``eq_tvalid`` may rise whether or not ``eq_tready`` is high, and the block
 never waits for ``eq_tready`` before offering an estimate. Every estimate is
-delivered exactly once and in order.
+delivered exactly once and in order. ``eq_tvalid``, ``eq_tlast`` and
+``eq_tuser`` come from reset registers through the output buffer's 2:1 bank
+mux. ``eq_tdata`` comes from the bank registers, which have no reset, and is
+defined only while ``eq_tvalid`` is high.
+
+After a core reset the partitions are outside any slot. Beats taken before
+the next ``fft_tuser`` beat give no estimates, so the source restarts at a
+slot start. ``eq_tuser`` and ``eq_tlast`` come from a count of output beats
+that starts at the core reset. Every slot whose two DMRS symbols are fitted
+gives exactly 35,616 output beats, which keeps the count in step. A slot
+that does not have 14 x 1,272 input beats gives undefined estimates.
 
 AHB-Lite
 --------
 
 The slave decodes ``ahb_haddr[15:0]`` when ``ahb_hsel``, ``ahb_hready`` and
-``ahb_htrans[1]`` are high. Only word transfers (``ahb_hsize`` = 2) to
-word-aligned addresses are accepted. Any other size or an unaligned address
-gets ERROR. Unmapped addresses read as 0 and ignore writes, with OKAY.
+``ahb_htrans[1]`` are high and no transfer of its own is still in its data
+phase. Only word transfers (``ahb_hsize`` = 2) to word-aligned addresses are
+accepted. Any other size and an unaligned address get ERROR, whatever the
+address, and the target is left unchanged. An ERROR response takes two
+cycles, the first with ``ahb_hreadyout`` low.
 
-Registers marked core live in the core_clk domain. An access to one crosses
-by a request and acknowledge handshake, and the transfer waits, with
-``ahb_hreadyout`` low, until the core has done it. While core_clk logic is in
-reset an access to a core register ends with ERROR. Registers marked hclk
-answer without wait states.
+Addresses that are not in the table below, including 0x000C, 0x003C and
+every address from 0x0060 on, read as 0 and ignore writes, with OKAY and
+without wait states. The decode uses all 16 address bits, so no register has
+an image.
 
-=========  ==================  ======  =====  ==================================================================
-address    register            domain  reset  fields
-=========  ==================  ======  =====  ==================================================================
-0x0000     ``ID``              hclk    RO     0x4652_4345
-0x0004     ``HSTATUS``         hclk           bit 0 CORE_RESET (RO, 1 while core_clk logic is in reset);
-                                              bit 1 CORE_RESET_SEEN (write 1 to clear; set by every core reset,
-                                              and 1 after ahb_hresetn)
-0x0008     ``CONTROL``         core    0      bit 0 ENABLE: 1 lets the FFT stream in
-0x0010     ``DMRS``            core           bits 3:0 l_A (2), bits 7:4 l_B (11), bit 8 n_SCID (0),
-                                              bits 31:16 N_ID (0)
-0x0014     ``CRS_CELL``        core           bits 8:0 N_cell (0), bits 29:16 symbol mask (0x0891)
-0x0018     ``CRS_TONES``       core           bits 1:0 phase (0), bits 14:4 low (36), bits 26:16 high (1,235)
-0x001C     ``SLOT``            core           bits 4:0 slot number of the next slot (0)
-0x0020     ``FIT``             core           bits 11:0 lambda_h (256), bits 18:16 tap class (0)
-0x0024     ``TABLE_ADDR``      core    0      bits 8:0 word address of the next table write
-0x0028     ``TABLE_LO``        core    0      bits 31:0 of the next table word
-0x002C     ``TABLE_HI``        core    0      bits 63:32; a write sends {TABLE_HI, TABLE_LO} to TABLE_ADDR in every
-                                              partition and then adds 1 to TABLE_ADDR (wrapping at 512)
-0x0030     ``BIST_CONTROL``    core    0      bit 0 START: write 1 to run memory BIST (ignored while ENABLE is 1
-                                              or a run is going); reads 0
-0x0034     ``BIST_STATUS``     core    0      bit 0 RUNNING, bit 1 DONE (cleared by START)
-0x0038     ``BIST_CYCLES``     core    0      core_clk cycles of the last run, from START to DONE
-0x0040+4p  ``SIGNATURE<p>``    core    0      bits 31:0 signature of partition p (p = 0 to 7), valid with DONE
-=========  ==================  ======  =====  ==================================================================
+Registers of the hclk domain answer without wait states. An access to a
+register of the core domain crosses to core_clk by a four-phase request and
+acknowledge handshake, each level through a two-flop synchronizer, and the
+transfer waits with ``ahb_hreadyout`` low until the core has done it. At
+the nominal clocks (1.0 ns and 2.5 ns) this costs 4 or 5 hclk wait states,
+and 9 for a ``TABLE_HI`` write that no read holds back. Read data is presented in
+the cycle in which ``ahb_hreadyout`` returns high. While core_clk logic is in
+reset, as seen in ``HSTATUS.CORE_RESET``, an access to a core register ends
+with ERROR and has no effect.
 
-Fields not listed read as 0 and ignore writes. ``DMRS``, ``CRS_CELL``,
-``CRS_TONES``, ``SLOT`` and ``FIT`` read back the value written and take
-effect at the next slot start. The slot number counts up by one at every
-slot start from the value in ``SLOT`` and wraps from 19 to 0. A write to
-``SLOT`` sets the number of the next slot.
+Register map
+~~~~~~~~~~~~
+
+=========  ===================  ======  ======  ================
+address    register             domain  access  reset value
+=========  ===================  ======  ======  ================
+0x0000     ``ID``               hclk    RO      0x4652_4345
+0x0004     ``HSTATUS``          hclk    RO/W1C  0x0000_0002
+0x0008     ``CONTROL``          core    RW      0x0000_0000
+0x0010     ``DMRS``             core    RW      0x0000_00B2
+0x0014     ``CRS_CELL``         core    RW      0x0891_0000
+0x0018     ``CRS_TONES``        core    RW      0x04D3_0240
+0x001C     ``SLOT``             core    RW      0x0000_0000
+0x0020     ``FIT``              core    RW      0x0000_0100
+0x0024     ``TABLE_ADDR``       core    RW      0x0000_0000
+0x0028     ``TABLE_LO``         core    RW      0x0000_0000
+0x002C     ``TABLE_HI``         core    RW      0x0000_0000
+0x0030     ``BIST_CONTROL``     core    WO      0x0000_0000
+0x0034     ``BIST_STATUS``      core    RO      0x0000_0000
+0x0038     ``BIST_CYCLES``      core    RO      0x0000_0000
+0x0040+4p  ``SIGNATURE<p>``     core    RO      0x0000_0000
+=========  ===================  ======  ======  ================
+
+The hclk registers take their reset values from ``ahb_hresetn``, and the
+core registers from the core reset. ``HSTATUS`` reads 0x0000_0003 while the
+core is in reset. A write to a read-only register, or to a read-only field,
+has no effect and ends with OKAY; for a core register it takes the crossing's
+wait states like any other access. Fields not listed read as 0.
+
+Fields
+~~~~~~
+
+==================  =======  ===================  ======  ========  ==============================================================
+register            bits     field                access  reset     function
+==================  =======  ===================  ======  ========  ==============================================================
+``ID``              31:0     ID                   RO      see map   "FRCE" in ASCII
+``HSTATUS``         0        CORE_RESET           RO      0         1 while core_clk logic is in reset, through a two-flop
+                                                                    synchronizer into hclk
+                    1        CORE_RESET_SEEN      W1C     1         set by ``ahb_hresetn`` and by every core reset that hclk
+                                                                    sees; a write of 1 clears it
+``CONTROL``         0        ENABLE               RW      0         1 lets the FFT stream in; takes effect at once
+``DMRS``            3:0      l_A                  RW      2         first DMRS symbol
+                    7:4      l_B                  RW      11        second DMRS symbol
+                    8        n_SCID               RW      0         scrambling identity of the DMRS sequence
+                    31:16    N_ID                 RW      0         DMRS scrambling identity
+``CRS_CELL``        8:0      N_cell               RW      0         the neighbour's cell identity
+                    29:16    symbol mask          RW      0x0891    bit l set: symbol l carries CRS
+``CRS_TONES``       1:0      phase                RW      0         a CRS tone has ``k mod 3`` equal to phase
+                    14:4     low                  RW      36        lowest CRS tone
+                    26:16    high                 RW      1,235     highest CRS tone
+``SLOT``            4:0      slot number          RW      0         number of the next slot; reads back the value written
+``FIT``             11:0     lambda_h             RW      256       prior weight in units of 1/256, below 16 used as 16
+                    18:16    tap class            RW      0         class of the interpolation taps
+``TABLE_ADDR``      8:0      address              RW      0         word address of the next table write
+``TABLE_LO``        31:0     data                 RW      0         bits 31:0 of the next table word
+``TABLE_HI``        31:0     data                 RW      0         bits 63:32; a write also starts the table write
+``BIST_CONTROL``    0        START                WO      0         write 1 to start memory BIST; reads 0
+``BIST_STATUS``     0        RUNNING              RO      0         a run is going
+                    1        DONE                 RO      0         the last run finished; cleared by an accepted START
+``BIST_CYCLES``     12:0     cycles               RO      0         core_clk cycles of the run so far, or of the last run
+``SIGNATURE<p>``    31:0     signature            RO      0         signature of partition p (p = 0 to 7) from the last run
+==================  =======  ===================  ======  ========  ==============================================================
+
+The RTL does not check field values. The specification requires l_A < l_B
+within symbols 0 to 13 and a slot number of 0 to 19, and other values give
+undefined estimates.
+
+Per-slot registers
+~~~~~~~~~~~~~~~~~~
+
+``DMRS``, ``CRS_CELL``, ``CRS_TONES``, ``SLOT`` and ``FIT`` read back the
+written value at once and act from a slot start, as given under "Where
+requests meet". The Gold-sequence generators at the top use ``DMRS``,
+``CRS_CELL``, ``CRS_TONES`` and ``SLOT``. The partitions use l_A and l_B,
+the CRS symbol mask, ``CRS_TONES`` and ``FIT``, which a write of those
+registers broadcasts to them.
+
+The slot number counts up by one at every slot start and wraps from 19 to 0.
+Written values of 20 to 31 count up to 31 and then wrap to 0.
+
+Table writes
+~~~~~~~~~~~~
+
+A write of ``TABLE_HI`` sends the word {``TABLE_HI``, ``TABLE_LO``} to word
+``TABLE_ADDR`` of the covariance table in all eight partitions. The
+transfer completes once every partition has written the word, and then
+``TABLE_ADDR`` adds 1, wrapping from 511 to 0. ``TABLE_LO`` keeps its value,
+so a run of words is written as ``TABLE_ADDR`` once and then ``TABLE_LO``
+and ``TABLE_HI`` for each word. The table is not reset, and a BIST run
+overwrites it.
+
+Memory BIST registers
+~~~~~~~~~~~~~~~~~~~~~
+
+A write of 1 to ``BIST_CONTROL.START`` is accepted while ``CONTROL.ENABLE``
+is 0 and no run is going. An accepted START clears DONE and ``BIST_CYCLES``
+and sets RUNNING. ``BIST_CYCLES`` counts every core_clk cycle while RUNNING
+is 1, and a complete run gives 5,148. At the end of the run the eight
+signatures are loaded together, RUNNING falls and DONE rises. The
+signatures keep the previous run's values while a run goes on. A core reset
+returns all of them to 0, and a run that a core reset cuts is lost.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-* AHB-Lite transfers are done one at a time and in order, so two writes to
-  one register take effect in bus order.
-* A table write and a read of the same bank in the same cycle: the read is
-  done and the write waits for the next cycle without a read of that bank.
-  The transfer completes after the write.
-* A write of ``SLOT``, ``DMRS``, ``CRS_*`` or ``FIT`` in the same cycle as a
-  slot start: the new value takes effect at the following slot start.
-* ``BIST_CONTROL.START`` while a run is going or ``CONTROL.ENABLE`` is 1 is
-  ignored. A write of ``CONTROL.ENABLE`` = 1 during a run is stored, and
-  ``fft_tready`` stays low until the run ends.
-* A core reset during a waiting transfer ends it with ERROR. An hclk reset
-  during a crossing leaves the write done once or not at all.
+In the cases below, w is the core_clk cycle in which the crossing performs
+a register write (the register holds the new value from the next cycle),
+and x is the cycle in which a slot's first beat leaves the top's input
+buffer. With the buffer empty, x is two cycles after the beat moves at the
+port. The windows were read from the RTL and confirmed by a directed RTL
+simulation that swept writes of ``DMRS`` and ``SLOT`` across slot starts.
+No bench run covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - two AHB-Lite transfers
+     - Done one at a time, in bus order.
+   * - access to a core register while ``HSTATUS.CORE_RESET`` is 1
+     - ERROR at once, with no effect. Registers of the hclk domain answer as usual.
+   * - core reset during a waiting core transfer
+     - The transfer ends with ERROR. The core may have done the access before the reset, which then returns every core register to its reset value anyway. A table word in flight may or may not be written.
+   * - ``ahb_hresetn`` during a waiting core transfer
+     - The transfer ends. A request that the core has seen is completed there, and one that it has not is dropped, so a write is done once or not at all. After ``TABLE_HI`` the address has advanced by one exactly when the word was written. A later core access waits at the core until the earlier one is done.
+   * - write of 1 to CORE_RESET_SEEN while the core is in reset
+     - The bit stays 1. A read right behind a clearing write returns the cleared value.
+   * - table write and a coefficient read of the same bank
+     - The read is done and the write waits for the next cycle without a read of its bank. Estimates made before the write use the old word, later ones the new.
+   * - table write to the bank of the slot's tap class during its output phase
+     - The output phase reads the taps from that bank (bank c[2] of class c) in every cycle, so the write, and with it the AHB-Lite transfer and the bus, waits for the end of the phase. That is up to about 53,400 cycles at two lanes, and longer while ``eq_tready`` holds the output back (design review, row P4). A write to the other bank waits at most a few cycles, for a cycle without a prior read.
+   * - table write during a BIST run
+     - The partitions hold the word until the run ends and then write it, so it survives the run. The transfer waits up to about 5,150 cycles.
+   * - START while a run goes or while ENABLE is 1
+     - Ignored. RUNNING, DONE, ``BIST_CYCLES`` and the signatures do not change.
+   * - ENABLE = 1 written during a run
+     - Stored. ``fft_tready`` stays low until the run ends and then rises.
+   * - START with ENABLE = 0 while a slot is still in the partitions
+     - Not guarded. The run takes every SRAM at once, so that slot's fits are lost and estimates still leaving read BIST data and are wrong. Later slots are correct once the tables are written again. Start BIST after a core reset or after the last estimate has left ``eq_*``.
+   * - write of ``DMRS``, ``CRS_CELL`` or ``CRS_TONES`` near a slot start
+     - w <= x - 4: that slot uses the new value. w >= x - 1: the next slot does. w = x - 3 or x - 2: the partitions use the new l_A, l_B, CRS mask and ``CRS_TONES`` and the generators the old, so that slot's estimates are wrong (design review, row P8). N_ID, n_SCID and N_cell follow the generators' rule.
+   * - write of ``FIT`` near a slot start
+     - w <= x - 2: that slot uses the new value, otherwise the next slot does.
+   * - write of ``SLOT`` near a slot start
+     - w <= x - 4: that slot gets the written number. w >= x + 1: the next slot gets it. x - 3 <= w <= x: that slot keeps the old count and the next slot gets the written number plus one, so the written number is skipped.
+
+Software can't place w against x, so it writes the per-slot registers while
+the stream is stopped, or well inside a slot. The bench writes them once
+1,000 beats of a slot have gone in.
+
+.. note::
+
+   The specification says that a per-slot register takes effect at the next
+   slot start in every unit and that a ``SLOT`` write sets the number of the
+   next slot. The RTL holds to both only outside the windows above.
 
 Partition ports
 ---------------
 
-All partition ports are on its south edge (the edge that faces the spine),
-inputs in the west half and outputs in the east half. Every input is
+All partition ports are on its south edge, the edge that faces the spine.
+Every input except ``core_clk``, ``scan_enable`` and ``scan_in`` is
 registered in the partition next to its pin, and every output comes from a
-register, with no logic between pin and flop.
+register, with no logic between pin and flop. All ports are timed on
+``core_clk``.
 
-=======================  =====  ==============  ==========================================================
-port                     dir    width           function
-=======================  =====  ==============  ==========================================================
-``core_clk``             in     1               core_clk in function, the group's test clock in test
-``rst_n``                in     1               synchronous reset, low active, from the top's reset tree
-``re_data``              in     24              received sample: I in bits 23:12, Q in bits 11:0
-``re_valid``             in     1               a beat is present
-``re_slot_start``        in     1               first beat of a slot (with re_valid)
-``re_symbol_start``      in     1               first beat of a symbol (with re_valid)
-``re_hold``              out    1               stop sending beats, at most 12 beats from here on
-``pilot_dmrs``           in     2               c(2m) in bit 0, c(2m+1) in bit 1, on DMRS beats
-``pilot_crs``            in     2               c(2i) in bit 0, c(2i+1) in bit 1, on CRS beats
-``est_data``             out    24              estimate: I in bits 23:12, Q in bits 11:0
-``est_valid``            out    1               an estimate is present
-``est_hold``             in     1               stop estimates from the second cycle after it is high
-``cfg_write``            in     1               write cfg_data to cfg_address
-``cfg_address``          in     3               0 DMRS, 1 CRS symbols, 2 CRS tones, 3 FIT, 4 TABLE_LO, 5 TABLE_HI,
-                                                6 TABLE_WRITE
-``cfg_data``             in     32              data, fields as in the table below
-``cfg_ready``            out    1               0 while a table write waits; a new TABLE_WRITE only when 1
-``bist_enable``          in     1               the BIST collar owns the SRAMs
-``bist_valid``           in     1               one March operation this cycle
-``bist_write``           in     1               1 write, 0 read
-``bist_address``         in     8               word address in every SRAM
-``bist_value``           in     1               data value v of the operation
-``bist_checker``         in     1               checkerboard background
-``bist_compact``         in     1               start the 16-step compaction into the signature
-``bist_done``            out    1               compaction finished (until bist_enable falls)
-``bist_signature``       out    32              the partition's signature, valid with bist_done
-``scan_enable``          in     1               retimed scan enable of the group
-``scan_in``              in     SCAN_CHAINS     chain inputs
-``scan_out``             out    SCAN_CHAINS     chain outputs, 0 in the RTL until chains are stitched
-=======================  =====  ==============  ==========================================================
+=======================  =====  ==============  ============  ==========================================================
+port                     dir    width           in reset      function
+=======================  =====  ==============  ============  ==========================================================
+``core_clk``             in     1                             core_clk in function, the group's test clock in test
+``rst_n``                in     1                             low active, from the top's reset tree; registered once more
+                                                              inside, so the partition follows the top by one cycle
+``re_data``              in     24                            received sample, I in bits 23:12, Q in bits 11:0
+``re_valid``             in     1                             a beat is present
+``re_slot_start``        in     1                             first beat of a slot (with re_valid)
+``re_symbol_start``      in     1                             first beat of a symbol (with re_valid)
+``re_hold``              out    1               0             stop sending beats; the top sends at most 12 more
+``pilot_dmrs``           in     2                             c(2m) in bit 0, c(2m+1) in bit 1, on DMRS beats
+``pilot_crs``            in     2                             c(2i) in bit 0, c(2i+1) in bit 1, on CRS beats
+``est_data``             out    24              not reset     estimate, I in bits 23:12, Q in bits 11:0
+``est_valid``            out    1               0             an estimate is present
+``est_hold``             in     1                             stop estimates from the second cycle after it is high
+``cfg_write``            in     1                             write cfg_data to cfg_address
+``cfg_address``          in     3                             0 DMRS, 1 CRS symbols, 2 CRS tones, 3 FIT, 4 TABLE_LO,
+                                                              5 TABLE_HI, 6 TABLE_WRITE; 7 is ignored
+``cfg_data``             in     32                            data, fields as below
+``cfg_ready``            out    1               1             0 while a table write waits; a new TABLE_WRITE only when 1
+``bist_enable``          in     1                             the BIST collar owns the SRAMs
+``bist_valid``           in     1                             one March operation this cycle
+``bist_write``           in     1                             1 write, 0 read
+``bist_address``         in     8                             word address in every SRAM
+``bist_value``           in     1                             data value v of the operation
+``bist_checker``         in     1                             checkerboard background
+``bist_compact``         in     1                             start the 16-step compaction into the signature
+``bist_done``            out    1               0             compaction finished, until bist_enable falls
+``bist_signature``       out    32              not reset     the partition's signature, valid with bist_done
+``scan_enable``          in     1                             the top's retimed scan enable, gated by ``scan_mode``;
+                                                              one net for all partitions
+``scan_in``              in     SCAN_CHAINS                   chain inputs
+``scan_out``             out    SCAN_CHAINS     0             chain outputs, 0 in the RTL until chains are stitched
+=======================  =====  ==============  ============  ==========================================================
 
-The partition's cfg fields are: address 0, bits 3:0 l_A and bits 7:4 l_B;
-address 1, bits 13:0 CRS symbol mask; address 2, bits 1:0 phase, bits 14:4
-low and bits 26:16 high; address 3, bits 11:0 lambda_h and bits 18:16 class;
+The cfg fields are: address 0, bits 3:0 l_A and bits 7:4 l_B; address 1,
+bits 13:0 CRS symbol mask; address 2, bits 1:0 phase, bits 14:4 low and
+bits 26:16 high; address 3, bits 11:0 lambda_h and bits 18:16 class;
 addresses 4 and 5, the two halves of a table word; address 6, bits 8:0 the
 word address, which starts the write. Addresses 0 to 3 take effect at the
-next ``re_slot_start``. ``cfg_ready`` falls within two cycles of the
-TABLE_WRITE reaching the pin and rises in the cycle after the SRAM write, so
-the top samples it no earlier than four cycles after it sends TABLE_WRITE.
+next slot start, taken when the ``re_slot_start`` beat enters the ingest
+stage. A cfg write that reaches the pin in the same cycle as
+``re_slot_start`` applies from the following slot, and one a cycle earlier
+to the slot that starts.
 
-The BIST collar takes one operation per cycle while ``bist_enable`` is high.
-A read's data enters the memory's signature register two cycles after the
-operation reaches the pin. ``bist_compact`` may be sent four cycles after the
-last operation, and ``bist_done`` rises at most 24 cycles after it.
+A TABLE_WRITE is held until its bank has a cycle without a read and without
+``bist_enable``. ``cfg_ready`` falls two cycles after TABLE_WRITE reaches
+the pin and rises in the cycle after the SRAM write, so the top samples it
+four or more cycles after TABLE_WRITE reaches the pin. A
+TABLE_WRITE while ``cfg_ready`` is 0 would replace the held word, and the
+top never sends one. A core reset drops a held word.
+
+The BIST collar takes one operation per cycle while ``bist_enable`` is
+high. A read's data enters the memory's signature register two cycles after
+the operation reaches the pin. ``bist_compact`` may be sent four cycles after
+the last operation. ``bist_done`` and the final signature appear 18 cycles
+after ``bist_compact`` reaches the pin, and a ``bist_compact`` during the
+compaction or after it is ignored. The collar clears its signature registers
+while ``bist_enable`` is low, so every run starts from zero.
