@@ -140,8 +140,8 @@ address    register             domain  access  reset value
 The hclk registers take their reset values from ``ahb_hresetn``, and the
 core registers from the core reset. ``HSTATUS`` reads 0x0000_0003 while the
 core is in reset. A write to a read-only register, or to a read-only field,
-has no effect and ends with OKAY; for a core register it takes the crossing's
-wait states like any other access. Fields not listed read as 0.
+has no effect and ends with OKAY. For a core register it takes the
+crossing's wait states like any other access. Fields not listed read as 0.
 
 Fields
 ~~~~~~
@@ -298,9 +298,8 @@ port                     dir    width           in reset      function
 ``est_valid``            out    1               0             an estimate is present
 ``est_hold``             in     1                             stop estimates from the second cycle after it is high
 ``cfg_write``            in     1                             write cfg_data to cfg_address
-``cfg_address``          in     3                             0 DMRS, 1 CRS symbols, 2 CRS tones, 3 FIT, 4 TABLE_LO,
-                                                              5 TABLE_HI, 6 TABLE_WRITE; 7 is ignored
-``cfg_data``             in     32                            data, fields as below
+``cfg_address``          in     3                             register of the write, as below; 7 is ignored
+``cfg_data``             in     32                            data, as below
 ``cfg_ready``            out    1               1             0 while a table write waits; a new TABLE_WRITE only when 1
 ``bist_enable``          in     1                             the BIST collar owns the SRAMs
 ``bist_valid``           in     1                             one March operation this cycle
@@ -317,12 +316,19 @@ port                     dir    width           in reset      function
 ``scan_out``             out    SCAN_CHAINS     0             chain outputs, 0 in the RTL until chains are stitched
 =======================  =====  ==============  ============  ==========================================================
 
-The cfg fields are: address 0, bits 3:0 l_A and bits 7:4 l_B; address 1,
-bits 13:0 CRS symbol mask; address 2, bits 1:0 phase, bits 14:4 low and
-bits 26:16 high; address 3, bits 11:0 lambda_h and bits 18:16 class;
-addresses 4 and 5, the two halves of a table word; address 6, bits 8:0 the
-word address, which starts the write. Addresses 0 to 3 take effect at the
-next slot start, taken when the ``re_slot_start`` beat enters the ingest
+===========  ===========  ========================================================
+cfg_address  name         cfg_data
+===========  ===========  ========================================================
+0            DMRS         bits 3:0 l_A, bits 7:4 l_B
+1            CRS symbols  bits 13:0 CRS symbol mask
+2            CRS tones    bits 1:0 phase, bits 14:4 low, bits 26:16 high
+3            FIT          bits 11:0 lambda_h, bits 18:16 tap class
+4            TABLE_LO     bits 31:0 of a table word
+5            TABLE_HI     bits 63:32 of a table word
+6            TABLE_WRITE  bits 8:0 word address; writes {TABLE_HI, TABLE_LO} there
+===========  ===========  ========================================================
+
+Addresses 0 to 3 take effect at the next slot start, taken when the ``re_slot_start`` beat enters the ingest
 stage. A cfg write that reaches the pin in the same cycle as
 ``re_slot_start`` applies from the following slot, and one a cycle earlier
 to the slot that starts.
