@@ -3,6 +3,7 @@
   wire clocked [FLOPS];
   wire chain_enable [CHAINS];
   wire [GROUPS-1:0] group_clock;
+  wire sample_clock;
 
   logic link_inversion [FLOPS];
   bit model [FLOPS];
@@ -20,8 +21,18 @@
   int handled [GROUPS];
   int captures [GROUPS];
   int errors;
+  bit wanted_enable = 1'b1;
+  int enable_changes;
 
   initial $readmemb("scan_links.mem", link_inversion);
+
+  // the tester moves scan_enable ENABLE_DELAY into its cycle, which starts at the
+  // test_clk edge that clocks the scan_enable sample flop
+  always @(posedge sample_clock) begin
+    #(ENABLE_DELAY);
+    if (scan_enable != wanted_enable) enable_changes++;
+    scan_enable = wanted_enable;
+  end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_pulse
     always @(posedge group_clock[g]) pulses[g] = pulses[g] + 1;
@@ -109,14 +120,14 @@
     end
   endtask
 
-  // scan_enable moves with the chain inputs, ahead of the snapshot that the next edge is judged by
+  // scan_enable takes the value asked for here only at the tester's next change
   task automatic cycle(bit enable);
+    wanted_enable = enable;
     base_clock = 1'b1;
     #(HALF);
     base_clock = 1'b0;
     #(HALF / 2);
     settle();
-    scan_enable = enable;
     #(HALF / 2);
     snapshot();
   endtask
@@ -140,7 +151,7 @@
     int limit = CYCLES_PER_TESTER * (LONGEST + 8);
     int cycles = 0;
 
-    scan_enable = 1'b1;
+    wanted_enable = 1'b1;
     #(HALF / 2);
     snapshot();
     while (!loaded() && cycles < limit) begin
@@ -178,6 +189,11 @@
         $display("ERROR group %0d captured %0d times", g, captures[g]);
         errors++;
       end
+    end
+    $display("scan_enable changes %0d, each %.1f ns after a sample edge", enable_changes, ENABLE_DELAY);
+    if (enable_changes != 2) begin
+      $display("ERROR scan_enable changed %0d times, not 2", enable_changes);
+      errors++;
     end
     $display("flops %0d chains %0d scan_out bits compared %0d errors %0d", FLOPS, CHAINS, total_compared, errors);
     if (errors == 0) $display("SCAN SHIFT PASS");

@@ -6,6 +6,7 @@ module scan_shift_partition;
   `include "scan_tables.svh"
 
   localparam realtime HALF = 5.0;
+  localparam realtime ENABLE_DELAY = 4.0;
   localparam int CYCLES_PER_TESTER = 1;
 
   logic base_clock = 1'b0;
@@ -49,6 +50,7 @@ module scan_shift_partition;
   );
 
   assign group_clock[0] = base_clock;
+  assign sample_clock = base_clock;
 
   `include "scan_probes.svh"
 

@@ -6,6 +6,7 @@ module scan_shift_top;
   `include "scan_tables.svh"
 
   localparam realtime HALF = 1.25;
+  localparam realtime ENABLE_DELAY = 4.0;
   localparam int CYCLES_PER_TESTER = 4;
 
   logic base_clock = 1'b0;
