@@ -458,6 +458,7 @@ class Freshet:
         self.next_slot = 0
         self.coverage = collections.Counter()
         self.grids = []
+        self.pilots = []
 
     def write(self, address, data):
         if address not in REGISTER_MASKS:
@@ -488,6 +489,7 @@ class Freshet:
 
     def run_slot(self, slot_beats, slot_number, setup):
         pilot_dmrs, pilot_crs = slot_pilots(setup, slot_number)
+        self.pilots.append((pilot_dmrs, pilot_crs))
         per_stream = []
         grids = []
         for lane in range(STREAMS):
@@ -503,11 +505,47 @@ class Freshet:
         for symbol in range(SYMBOLS):
             for k in range(TONES):
                 for p in range(PORTS):
-                    first = symbol == 0 and k == 0 and p == 0
-                    last = k == TONES - 1 and p == 1
+                    first, last = framing(symbol, k, p)
                     data = lane_word([per_stream[lane][symbol][k][p] for lane in range(STREAMS)])
-                    output.append((int(first), int(last), data))
+                    output.append((first, last, data))
         return output
+
+
+def irregular_slot_outputs(beats, setup):
+    """Output beats of a slot that is not 14 x 1,272 beats long.
+
+    Its estimates are undefined, but a partition emits them only once both
+    DMRS symbols were fitted, so the slot gives either a whole slot of output
+    beats or none. A slot that ends inside symbol B has no defined count.
+    """
+    if beats == SYMBOLS * TONES:
+        raise ValueError("a slot of regular length")
+    if beats >= (setup.symbol_b + 1) * TONES:
+        return 2 * SYMBOLS * TONES
+    if beats <= setup.symbol_b * TONES:
+        return 0
+    raise ValueError("a slot that ends inside its second DMRS symbol")
+
+
+def framing(symbol, k, p):
+    """eq_tuser and eq_tlast of an output beat."""
+    return int(symbol == 0 and k == 0 and p == 0), int(k == TONES - 1 and p == 1)
+
+
+# FNV-1a over the 64-bit words of each output beat, low word first, as the
+# bench folds a slot's output
+SIGNATURE_START = 0xCBF29CE484222325
+SIGNATURE_PRIME = 0x100000001B3
+
+
+def slot_signature(output):
+    signature = SIGNATURE_START
+    for tuser, tlast, data in output:
+        value = (tuser << 193) | (tlast << 192) | data
+        for word in range(4):
+            signature ^= (value >> (64 * word)) & 0xFFFFFFFFFFFFFFFF
+            signature = (signature * SIGNATURE_PRIME) & 0xFFFFFFFFFFFFFFFF
+    return signature
 
 
 def split_slots(beats):

@@ -28,58 +28,84 @@ generator with ``python3 model/make_cases.py --check``.
 
 The files are read with ``$readmemh``: one value a line, no comments.
 
-=====================  ==================================================================
-file                   contents
-=====================  ==================================================================
-``lengths.hex``        input beats, output beats, register writes and the writes issued
-                       before the first beat, 8 digits each
-``registers.hex``      one AHB-Lite word write a line, ``{address[15:0], data[31:0]}``
-``fft.hex``            one input beat a line, bit 193 ``fft_tuser``, bit 192 ``fft_tlast``,
-                       bits 191 to 0 ``fft_tdata``
-``expected.hex``       one output beat a line, ``eq_tuser``, ``eq_tlast`` and ``eq_tdata``
-                       in the same places
-``signatures.hex``     expected BIST signature of partitions 0 to 7 with good memories
-=====================  ==================================================================
+=======================  ================================================================
+file                     contents
+=======================  ================================================================
+``lengths.hex``          input beats, output beats, register writes and the writes issued
+                         before the first beat, 8 digits each
+``registers.hex``        one AHB-Lite word write a line, ``{address[15:0], data[31:0]}``
+``fft.hex``              one input beat a line, bit 193 ``fft_tuser``, bit 192
+                         ``fft_tlast``, bits 191 to 0 ``fft_tdata``
+``expected.hex``         one output beat a line, ``eq_tuser``, ``eq_tlast`` and
+                         ``eq_tdata`` in the same places; bit 194 marks a beat whose data
+                         is not compared
+``pilots.hex``           one input beat a line, ``pilot_dmrs`` in bits 1 to 0,
+                         ``pilot_crs`` in bits 3 to 2, first beat of a slot in bit 5 and
+                         of a symbol in bit 6, as every partition must receive them; bit
+                         4 marks a beat that is not compared
+``slot_signatures.hex``  for each slot, the signature of its output under the old value
+                         (bits 127 to 64) and under the new value (bits 63 to 0)
+``signatures.hex``       expected BIST signature of partitions 0 to 7 with good memories
+=======================  ================================================================
 
 The register writes are issued in file order. Those before the first beat
 hold the configuration, then each contiguous run of table words as a
 ``TABLE_ADDR`` write followed by ``TABLE_LO`` and ``TABLE_HI`` pairs, and
-``CONTROL.ENABLE`` = 1 last. The rest are issued while the first slot
-streams in, well clear of both slot starts, and take effect from the second
-slot on. Table words that a case does not write are never read by it.
+``CONTROL.ENABLE`` = 1 last. In the stream cases the rest are issued while
+the first slot streams in, well clear of both slot starts, and take effect
+from the second slot on. Table words that a case does not write are never
+read by it.
 
-=========  =========================================================================
-case       contents
-=========  =========================================================================
-default    reset configuration, taps of class 0 and the CRS priors, slots 0 and 1
-config     every configurable field away from its reset value (DMRS in symbols 3
-           and 13, CRS in both, lambda_h of 8, tap class 6) for slot 17, then
-           new values of every field written during slot 17 (DMRS in symbols
-           1 and 9, CRS of phase 0 from tone 0 to tone 1,269, lambda_h of
-           1,792, tap class 2, slot number 4) for the second slot
-reset_crs  DMRS in symbols 0 and 7, CRS_CELL and CRS_TONES left at their reset
-           values, so both DMRS symbols carry CRS only through the reset mask,
-           lambda_h of 3,900, tap class 5, slot 19 alone
-bist       signatures only
-=========  =========================================================================
+====================  ====================================================================
+case                  contents
+====================  ====================================================================
+default               reset configuration, taps of class 0 and the CRS priors, slots 0
+                      and 1
+config                every configurable field away from its reset value (DMRS in
+                      symbols 3 and 13, CRS in both, lambda_h of 8, tap class 6) for
+                      slot 17, then new values of every field written during slot 17
+                      (DMRS in symbols 1 and 9, CRS of phase 0 from tone 0 to tone
+                      1,269, lambda_h of 1,792, tap class 2, slot number 4) for the
+                      second slot
+reset_crs             DMRS in symbols 0 and 7, CRS_CELL and CRS_TONES left at their
+                      reset values, so both DMRS symbols carry CRS only through the
+                      reset mask, lambda_h of 3,900, tap class 5, slot 19 alone
+slot_length           reset configuration, slots 0 to 6, of which slot 1 ends 500 beats
+                      into symbol 7, slot 3 runs 700 beats past symbol 13 (with symbol
+                      13's samples and no ``fft_tlast``) and slot 5 ends 301 beats into
+                      symbol 2. A slot that held both DMRS symbols gives a whole slot of
+                      output beats, whose data is not compared, and a shorter one gives
+                      none. The pilots of these three slots are not compared.
+slot_start_write      DMRS of N_ID 0x0123 in symbols 2 and 11 and one slot (slot 0),
+                      which the bench plays seven times, then six DMRS writes,
+                      alternately of N_ID 0x0456 with n_SCID 1 in symbols 3 and 12 and
+                      back, which the bench makes close to the starts of slots 1 to 6.
+                      The output of each slot is given as a 64-bit FNV-1a signature
+                      over the four 64-bit words of every beat, low word first.
+bist                  signatures only
+====================  ====================================================================
+
+``pilots.hex`` is written for config and slot_length, the cases that
+``tb/pilot_check`` runs.
 
 Each stream sees its own frequency-selective channel for ports 1000 and
 1001, neighbour-cell CRS with a channel of its own, two layers of QPSK or
 16QAM data and white noise. Samples are limited to 2,047 in magnitude, so I
 and Q are never both -2,048.
 
-``python3 model/make_cases.py --recompute tests/cases/config`` recomputes a
-case's output from its register writes and input beats and compares it with
-``expected.hex``. With ``--grid FILE`` it also writes every pilot-grid word
-(slot number, stream, word address, data), which helps to locate a mismatch
-in the fit.
+``python3 model/make_cases.py --recompute tests/cases/config`` recomputes the
+output of default, config or reset_crs from the case's register writes and
+input beats and compares it with ``expected.hex``. With ``--grid FILE`` it
+also writes every pilot-grid word (slot number, stream, word address, data),
+which helps to locate a mismatch in the fit.
 """
 
 
 class Case:
     def __init__(self, name, seed, configuration, tap_classes, doppler_hz, snr_db,
-                 level, required, slots=2, later=()):
+                 level, required, slots=2, later=(), pilots=False):
         self.name = name
+        self.pilots = pilots
         self.slots = slots
         self.later = list(later)
         self.seed = seed
@@ -112,7 +138,7 @@ CASE_LIST = [
              (model.SLOT, 4),
              (model.FIT, (2 << 16) | 1792),
          ],
-         tap_classes=[6, 2], doppler_hz=0.0, snr_db=24.0, level=540.0,
+         tap_classes=[6, 2], doppler_hz=0.0, snr_db=24.0, level=540.0, pilots=True,
          required=COMMON_COVERAGE + ["sat16", "sat12", "lambda_h clamp", "shift 5",
                                      "shift 6", "shift 7", "shift 8", "shift 9",
                                      "shift 11", "shift 12"]),
@@ -354,25 +380,137 @@ def make_case(case, folder):
     statistics = {"samples": 0, "clipped": 0}
     beats = []
     for slot_index, (slot_number, setup) in enumerate(slots):
-        samples = slot_samples(rng, case, setup, slot_index, slot_number, carriers, statistics)
-        for symbol in range(model.SYMBOLS):
-            for k in range(model.TONES):
-                data = model.lane_word([samples[lane][symbol][k] for lane in range(model.STREAMS)])
-                beats.append((int(symbol == 0 and k == 0), int(k == model.TONES - 1), data))
+        beats += slot_beats(slot_samples(rng, case, setup, slot_index, slot_number, carriers, statistics))
 
     block, output = run_model(leading, later, beats)
-    writes = leading + later
 
     missing = [name for name in case.required if not block.coverage[name]]
     if missing:
         raise SystemExit("case %s does not reach: %s" % (case.name, ", ".join(missing)))
 
+    write_case_files(folder, beats, [model.format_beat(beat) for beat in output], leading, later)
+    if case.pilots:
+        write_lines(folder / "pilots.hex", [line for pilots in block.pilots for line in pilot_lines(*pilots)])
+    return block.coverage, statistics
+
+
+def pilot_lines(pilot_dmrs, pilot_crs):
+    return ["%02x" % ((k == 0) << 6 | (l == 0 and k == 0) << 5 | pilot_crs[l][k] << 2 | pilot_dmrs[l][k])
+            for l in range(model.SYMBOLS) for k in range(model.TONES)]
+
+
+def slot_beats(samples):
+    beats = []
+    for symbol in range(model.SYMBOLS):
+        for k in range(model.TONES):
+            data = model.lane_word([samples[lane][symbol][k] for lane in range(model.STREAMS)])
+            beats.append((int(symbol == 0 and k == 0), int(k == model.TONES - 1), data))
+    return beats
+
+
+def unchecked_beat(tuser, tlast):
+    return "%049x" % ((1 << 194) | (tuser << 193) | (tlast << 192))
+
+
+def write_case_files(folder, beats, output_lines, leading, later):
+    writes = leading + later
     folder.mkdir(parents=True, exist_ok=True)
-    write_lines(folder / "lengths.hex", ["%08x" % len(beats), "%08x" % len(output),
+    write_lines(folder / "lengths.hex", ["%08x" % len(beats), "%08x" % len(output_lines),
                                          "%08x" % len(writes), "%08x" % len(leading)])
     write_lines(folder / "registers.hex", ["%04x%08x" % write for write in writes])
     write_lines(folder / "fft.hex", [model.format_beat(beat) for beat in beats])
-    write_lines(folder / "expected.hex", [model.format_beat(beat) for beat in output])
+    write_lines(folder / "expected.hex", output_lines)
+
+
+# slots cut short or run long between regular ones: the beats that a slot
+# has, or None for 14 x 1,272
+SLOT_LENGTHS = [None, 7 * model.TONES + 500, None, model.SYMBOLS * model.TONES + 700, None,
+                2 * model.TONES + 301, None]
+
+
+def make_slot_length(folder):
+    case = Case("slot_length", seed=4004, configuration=[], tap_classes=[0], doppler_hz=80.0,
+                snr_db=27.0, level=540.0, required=COMMON_COVERAGE, slots=len(SLOT_LENGTHS))
+    rng = random.Random(case.seed)
+    block = model.Freshet()
+    priors = draw_priors(rng)
+    leading, _ = register_writes(case, table_words(case, [model.Setup(block.registers)], priors))
+    for address, data in leading:
+        block.write(address, data)
+    carriers = make_carriers(rng, case)
+
+    statistics = {"samples": 0, "clipped": 0}
+    beats = []
+    output_lines = []
+    pilots = []
+    for slot_index, length in enumerate(SLOT_LENGTHS):
+        slot_number, setup = block.start_slot()
+        whole = slot_beats(slot_samples(rng, case, setup, slot_index, slot_number, carriers, statistics))
+        if length is None:
+            output = block.run_slot(whole, slot_number, setup)
+            output_lines += [model.format_beat(beat) for beat in output]
+            pilots += pilot_lines(*block.pilots[-1])
+            beats += whole
+            continue
+
+        # a long slot goes on with symbol 13's samples, without fft_tlast
+        extra = [(0, 0, data) for _, _, data in whole[-model.TONES:]]
+        cut = (whole + extra)[:length]
+        count = model.irregular_slot_outputs(length, setup)
+        output_lines += [unchecked_beat(*model.framing(n // (2 * model.TONES), (n // 2) % model.TONES, n % 2))
+                         for n in range(count)]
+        pilots += ["10"] * length
+        beats += cut
+
+    missing = [name for name in case.required if not block.coverage[name]]
+    if missing:
+        raise SystemExit("case %s does not reach: %s" % (case.name, ", ".join(missing)))
+    write_case_files(folder, beats, output_lines, leading, [])
+    write_lines(folder / "pilots.hex", pilots)
+    return block.coverage, statistics
+
+
+# DMRS written close to a slot start, alternately to two values that both
+# the generators and the partitions use (N_ID and n_SCID, l_A and l_B)
+SLOT_START_DMRS = [(0x0123 << 16) | (11 << 4) | 2, (0x0456 << 16) | (1 << 8) | (12 << 4) | 3]
+SLOT_START_TRIALS = 6
+
+
+def make_slot_start_write(folder, trials=SLOT_START_TRIALS):
+    case = Case("slot_start_write", seed=5005, configuration=[(model.DMRS, SLOT_START_DMRS[0])],
+                tap_classes=[0], doppler_hz=80.0, snr_db=27.0, level=540.0, required=[], slots=1)
+    rng = random.Random(case.seed)
+    block = model.Freshet()
+    priors = draw_priors(rng)
+    for address, data in case.configuration:
+        block.write(address, data)
+    setup = model.Setup(block.registers)
+    leading, _ = register_writes(case, table_words(case, [setup], priors))
+    for address, data in leading:
+        block.write(address, data)
+    carriers = make_carriers(rng, case)
+    statistics = {"samples": 0, "clipped": 0}
+    beats = slot_beats(slot_samples(rng, case, setup, 0, 0, carriers, statistics))
+
+    # slot s replays the same beats; its old value is the one written near
+    # slot s - 1, its new value the one written near slot s
+    values = [SLOT_START_DMRS[s % 2] for s in range(trials + 1)]
+    signatures = {}
+    lines = []
+    for slot in range(trials + 1):
+        pair = []
+        for value in (values[max(slot - 1, 0)], values[slot]):
+            if (slot, value) not in signatures:
+                registers = dict(block.registers)
+                registers[model.DMRS] = value
+                output = block.run_slot(beats, slot % model.SLOTS_PER_FRAME, model.Setup(registers))
+                signatures[(slot, value)] = model.slot_signature(output)
+            pair.append(signatures[(slot, value)])
+        lines.append("%016x%016x" % tuple(pair))
+
+    trials = [(model.DMRS, value) for value in values[1:]]
+    write_case_files(folder, beats, [], leading, trials)
+    write_lines(folder / "slot_signatures.hex", lines)
     return block.coverage, statistics
 
 
@@ -394,6 +532,13 @@ def make_all(target, verbose):
             print("%s: %.1f s, %d of %d samples clipped, shifts %s, %d sat16, %d sat12" % (
                 case.name, time.monotonic() - started, statistics["clipped"],
                 statistics["samples"], shifts, coverage["sat16"], coverage["sat12"]))
+    for name, make in (("slot_length", make_slot_length), ("slot_start_write", make_slot_start_write)):
+        started = time.monotonic()
+        coverage, statistics = make(target / name)
+        if verbose:
+            print("%s: %.1f s, %d of %d samples clipped, %d sat16, %d sat12" % (
+                name, time.monotonic() - started, statistics["clipped"], statistics["samples"],
+                coverage["sat16"], coverage["sat12"]))
     signature = make_bist(target / "bist")
     if verbose:
         print("bist: signature %08x" % signature)

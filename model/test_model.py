@@ -224,5 +224,26 @@ class Bist(unittest.TestCase):
                 self.assertNotEqual(model.bist_signature(memories), good, (name, fault))
 
 
+class IrregularSlots(unittest.TestCase):
+
+    def test_output_count(self):
+        setup = model.Setup(dict(model.RESET_VALUES))
+        self.assertEqual(model.irregular_slot_outputs(7 * model.TONES + 500, setup), 0)
+        self.assertEqual(model.irregular_slot_outputs(11 * model.TONES, setup), 0)
+        self.assertEqual(model.irregular_slot_outputs(12 * model.TONES, setup), 2 * model.SYMBOLS * model.TONES)
+        self.assertEqual(model.irregular_slot_outputs(model.SYMBOLS * model.TONES + 700, setup),
+                         2 * model.SYMBOLS * model.TONES)
+        with self.assertRaises(ValueError):
+            model.irregular_slot_outputs(11 * model.TONES + 1, setup)
+
+    def test_signature_sees_every_field(self):
+        beats = [(1, 0, 5), (0, 1, 1 << 191)]
+        signature = model.slot_signature(beats)
+        self.assertNotEqual(model.slot_signature([(0, 0, 5), (0, 1, 1 << 191)]), signature)
+        self.assertNotEqual(model.slot_signature([(1, 0, 5), (0, 0, 1 << 191)]), signature)
+        self.assertNotEqual(model.slot_signature([(1, 0, 5), (0, 1, 1 << 190)]), signature)
+        self.assertNotEqual(model.slot_signature(beats[::-1]), signature)
+
+
 if __name__ == "__main__":
     unittest.main(argv=sys.argv[:1] + sys.argv[1:])
