@@ -51,3 +51,30 @@ name = ["*"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# slots of irregular length (design review P6), past the twelve runs of the
+# design's JSON; the bench instantiates the whole top, as the design's bench does
+[[extra_bench]]
+top = "freshet_tb"
+files = [
+  "rtl/clock_gate.sv",
+  "rtl/clock_mux.sv",
+  "rtl/synchronizer.sv",
+  "rtl/spine_data.sv",
+  "rtl/spine_control.sv",
+  "rtl/gold_jump.sv",
+  "rtl/dmrs_gold.sv",
+  "rtl/crs_gold.sv",
+  "rtl/fft_ingress.sv",
+  "rtl/re_fanout.sv",
+  "rtl/output_aligner.sv",
+  "rtl/test_control.sv",
+  "rtl/reset_control.sv",
+  "rtl/ahb_registers.sv",
+  "rtl/core_registers.sv",
+  "rtl/bist_controller.sv",
+  "rtl/freshet_top.sv",
+  "tb/freshet_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=slot_length"]

@@ -104,3 +104,11 @@ reason = "asynchronous core reset into its two-flop synchronizer"
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "every beat is decoded alone, no protection level is checked, and a transfer is any with htrans[1] high (NONSEQ and SEQ alike, IDLE and BUSY alike)"
+
+# slots of irregular length (design review P6), past the twelve runs of
+# design.json; sign-off's coverage and mutants run it, its bench check does not
+[[extra_bench]]
+top = "freshet_tb"
+files = ["tb/freshet_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=slot_length"]

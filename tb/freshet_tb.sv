@@ -6,7 +6,7 @@ module freshet_tb;
   localparam int TEST_CHAIN = SCAN_WIDTH - 1;
   localparam int SLOT_INPUT_BEATS = SYMBOLS * TONES;
   localparam int SLOT_OUTPUT_BEATS = 2 * SYMBOLS * TONES;
-  localparam int MAX_SLOTS = 4;
+  localparam int MAX_SLOTS = 10;
   localparam int MAX_INPUT_BEATS = MAX_SLOTS * SLOT_INPUT_BEATS;
   localparam int MAX_OUTPUT_BEATS = MAX_SLOTS * SLOT_OUTPUT_BEATS;
   localparam int MAX_WRITES = 8192;
@@ -48,6 +48,14 @@ module freshet_tb;
 
   localparam int SINK_ALWAYS = 0;
   localparam int SINK_MIXED = 1;
+
+  localparam logic [63:0] SIGNATURE_START = 64'hCBF2_9CE4_8422_2325;
+  localparam logic [63:0] SIGNATURE_PRIME = 64'h0000_0100_0000_01B3;
+
+  // DMRS write of each slot_start_write trial, pushed this many core_clk cycles ahead of
+  // the cycle in which the trial slot's first beat is taken
+  localparam int WRITE_LEADS = 6;
+  localparam int WRITE_LEAD [WRITE_LEADS] = '{18, 13, 10, 8, 5, 1};
 
   // ports
   logic core_clk;
@@ -99,6 +107,7 @@ module freshet_tb;
   logic [195:0] expected_beats [MAX_OUTPUT_BEATS];
   logic [63:0] register_writes [MAX_WRITES];
   logic [35:0] expected_signatures [8];
+  logic [128:0] slot_alternatives [MAX_SLOTS];
   int input_count;
   int output_count;
   int write_count;
@@ -139,6 +148,10 @@ module freshet_tb;
   logic [193:0] stall_beat;
   int slot_first_cycle [MAX_SLOTS];
   int slot_last_cycle [MAX_SLOTS];
+  bit monitor_folding;
+  logic [63:0] slot_folded [MAX_SLOTS];
+  int slot_starts;
+  realtime slot_start_time [MAX_SLOTS];
   logic [31:0] sink_random;
   int sink_phase;
   int sink_timer;
@@ -169,6 +182,7 @@ module freshet_tb;
   logic reply_aborted [COMMAND_SLOTS];
   int reply_issue_cycle [COMMAND_SLOTS];
   realtime reply_address_time [COMMAND_SLOTS];
+  realtime reply_done_time [COMMAND_SLOTS];
   int reply_done_cycle [COMMAND_SLOTS];
   int reply_output_beats [COMMAND_SLOTS];
   int issued_count;
@@ -208,6 +222,9 @@ module freshet_tb;
   task automatic check_output_beat(input int beat, input logic [193:0] got);
     logic [193:0] expected;
     expected = expected_beats[beat][193:0];
+    // data of a slot whose estimates are undefined is not compared
+    if (expected_beats[beat][194])
+      got[191:0] = expected[191:0];
     if (got === expected)
       return;
     if (got[193] !== expected[193])
@@ -221,16 +238,40 @@ module freshet_tb;
                        $signed(got[24 * lane + 12 +: 12]), $signed(got[24 * lane +: 12])));
   endtask
 
+  // framing of a slot's output and its signature, where a run has only signatures
+  task automatic fold_output_beat(input int beat, input logic [193:0] got);
+    int offset;
+    int slot;
+    logic [255:0] value;
+    offset = beat % SLOT_OUTPUT_BEATS;
+    slot = beat / SLOT_OUTPUT_BEATS;
+    if (got[193] !== (offset == 0))
+      fail($sformatf("output beat %s eq_tuser is %0d", describe_beat(beat), got[193]));
+    if (got[192] !== (offset % (2 * TONES) == 2 * TONES - 1))
+      fail($sformatf("output beat %s eq_tlast is %0d", describe_beat(beat), got[192]));
+    if (offset == 0)
+      slot_folded[slot] = SIGNATURE_START;
+    value = {62'd0, got};
+    for (int word = 0; word < 4; word++)
+      slot_folded[slot] = (slot_folded[slot] ^ value[64 * word +: 64]) * SIGNATURE_PRIME;
+  endtask
+
   // stream source
   always @(posedge core_clk) begin
     if (source_epoch_seen != source_epoch) begin
       source_epoch_seen = source_epoch;
       input_taken = 0;
+      slot_starts = 0;
       source_gap = 0;
       fft_tvalid <= 1'b0;
     end else begin
-      if (fft_tvalid && fft_tready === 1'b1)
+      if (fft_tvalid && fft_tready === 1'b1) begin
+        if (fft_tuser && slot_starts < MAX_SLOTS) begin
+          slot_start_time[slot_starts] = $realtime;
+          slot_starts = slot_starts + 1;
+        end
         input_taken = input_taken + 1;
+      end
       if (!fft_tvalid || fft_tready === 1'b1) begin
         if (source_gaps && source_gap == 0) begin
           source_random = xorshift(source_random);
@@ -282,7 +323,10 @@ module freshet_tb;
     if (monitor_armed && eq_tvalid === 1'b1 && eq_tready) begin
       if (output_taken >= monitor_limit)
         fail($sformatf("output beat %0d offered after the last expected beat", output_taken));
-      check_output_beat(output_taken, {eq_tuser, eq_tlast, eq_tdata});
+      if (monitor_folding)
+        fold_output_beat(output_taken, {eq_tuser, eq_tlast, eq_tdata});
+      else
+        check_output_beat(output_taken, {eq_tuser, eq_tlast, eq_tdata});
       if (output_taken % SLOT_OUTPUT_BEATS == 0)
         slot_first_cycle[output_taken / SLOT_OUTPUT_BEATS] = monitor_cycle;
       if (output_taken % SLOT_OUTPUT_BEATS == SLOT_OUTPUT_BEATS - 1)
@@ -426,6 +470,7 @@ module freshet_tb;
     reply_error[slot] = error;
     reply_aborted[slot] = aborted;
     reply_done_cycle[slot] = hclk_cycle;
+    reply_done_time[slot] = $realtime;
     reply_output_beats[slot] = output_taken;
     if (!aborted)
       check_reset_view(slot, data, error);
@@ -636,7 +681,9 @@ module freshet_tb;
     $fclose(handle);
   endtask
 
-  task automatic load_case(input string name);
+  // an irregular case may hold slots of any length, and its writes after the leading ones
+  // are made by its run
+  task automatic load_case(input string name, input bit irregular = 1'b0);
     string folder;
     folder = {case_root, "/", name};
     require_file({folder, "/lengths.hex"});
@@ -652,23 +699,34 @@ module freshet_tb;
     output_count = int'(case_lengths[1][31:0]);
     write_count = int'(case_lengths[2][31:0]);
     leading_count = int'(case_lengths[3][31:0]);
-    if (input_count < SLOT_INPUT_BEATS || input_count > MAX_INPUT_BEATS || input_count % SLOT_INPUT_BEATS != 0)
-      fail($sformatf("%s holds %0d input beats, not whole slots", folder, input_count));
-    if (output_count != 2 * input_count)
-      fail($sformatf("%s holds %0d output beats for %0d input beats", folder, output_count, input_count));
+    if (irregular) begin
+      if (input_count < 1 || input_count > MAX_INPUT_BEATS)
+        fail($sformatf("%s holds %0d input beats", folder, input_count));
+      if (output_count < 0 || output_count > MAX_OUTPUT_BEATS || output_count % SLOT_OUTPUT_BEATS != 0)
+        fail($sformatf("%s holds %0d output beats, not whole slots", folder, output_count));
+    end else begin
+      if (input_count < SLOT_INPUT_BEATS || input_count > MAX_INPUT_BEATS || input_count % SLOT_INPUT_BEATS != 0)
+        fail($sformatf("%s holds %0d input beats, not whole slots", folder, input_count));
+      if (output_count != 2 * input_count)
+        fail($sformatf("%s holds %0d output beats for %0d input beats", folder, output_count, input_count));
+    end
     if (write_count < 1 || write_count > MAX_WRITES || leading_count < 1 || leading_count > write_count)
       fail($sformatf("%s holds %0d register writes, %0d of them before the first beat", folder, write_count, leading_count));
-    if (leading_count < write_count && input_count < 2 * SLOT_INPUT_BEATS)
+    if (!irregular && leading_count < write_count && input_count < 2 * SLOT_INPUT_BEATS)
       fail($sformatf("%s has writes for a second slot but only one slot", folder));
 
     input_beats[input_count - 1] = '1;
-    expected_beats[output_count - 1] = '1;
     register_writes[write_count - 1] = '1;
     $readmemh({folder, "/fft.hex"}, input_beats, 0, input_count - 1);
-    $readmemh({folder, "/expected.hex"}, expected_beats, 0, output_count - 1);
     $readmemh({folder, "/registers.hex"}, register_writes, 0, write_count - 1);
-    if (input_beats[input_count - 1][195] || expected_beats[output_count - 1][195] || register_writes[write_count - 1][63])
+    if (input_beats[input_count - 1][195] || register_writes[write_count - 1][63])
       fail($sformatf("%s has files shorter than lengths.hex gives", folder));
+    if (output_count > 0) begin
+      expected_beats[output_count - 1] = '1;
+      $readmemh({folder, "/expected.hex"}, expected_beats, 0, output_count - 1);
+      if (expected_beats[output_count - 1][195])
+        fail($sformatf("%s/expected.hex is shorter than lengths.hex gives", folder));
+    end
 
     // table contents and tap class as the writes leave them
     begin
@@ -997,6 +1055,88 @@ module freshet_tb;
     configure();
     start_stream(resume_at, input_count - resume_at + SLOT_INPUT_BEATS, SLOT_OUTPUT_BEATS, 1'b0, SINK_ALWAYS);
     finish_stream();
+  endtask
+
+  // slots cut short or run long between regular slots; an irregular slot's output beats, where
+  // it has any, are checked for framing alone
+  task automatic run_slot_length();
+    load_case("slot_length", 1'b1);
+    power_on();
+    configure();
+    start_stream(0, input_count, output_count, 1'b0, SINK_ALWAYS);
+    finish_stream();
+    $display("slot_length: %0d input beats in %0d slots, %0d output beats", input_count, slot_starts, output_taken);
+  endtask
+
+  // One DMRS write per trial slot, close to the slot's first beat. The slot must match the model
+  // under the old or the new value as a whole: under the new value when the write completed
+  // before the slot's first beat was taken, under the old one when it was addressed after that.
+  task automatic run_slot_start_write();
+    string path;
+    int trials;
+    int index;
+    int slot;
+    logic [31:0] data;
+    logic error;
+    logic aborted;
+    realtime addressed [MAX_SLOTS];
+    realtime completed [MAX_SLOTS];
+    int misses;
+
+    load_case("slot_start_write", 1'b1);
+    trials = write_count - leading_count;
+    if (input_count != SLOT_INPUT_BEATS || trials != WRITE_LEADS)
+      fail($sformatf("slot_start_write holds %0d input beats and %0d trial writes, not one slot and %0d",
+                     input_count, trials, WRITE_LEADS));
+    path = {case_root, "/slot_start_write/slot_signatures.hex"};
+    require_file(path);
+    slot_alternatives[trials] = '1;
+    $readmemh(path, slot_alternatives, 0, trials);
+    if (slot_alternatives[trials][128])
+      fail($sformatf("%s has fewer than %0d lines", path, trials + 1));
+
+    power_on();
+    configure();
+    monitor_folding = 1'b1;
+    start_stream(0, (trials + 1) * SLOT_INPUT_BEATS, (trials + 1) * SLOT_OUTPUT_BEATS, 1'b0, SINK_ALWAYS);
+    for (int trial = 1; trial <= trials; trial++) begin
+      wait (input_taken >= trial * SLOT_INPUT_BEATS - WRITE_LEAD[trial - 1]);
+      ahb_push(register_writes[leading_count + trial - 1][47:32], 1'b1, register_writes[leading_count + trial - 1][31:0],
+               HSIZE_WORD, index);
+      ahb_collect(index, data, error, aborted);
+      if (error || aborted)
+        fail($sformatf("DMRS write of trial %0d fails", trial));
+      addressed[trial] = reply_address_time[index % COMMAND_SLOTS];
+      completed[trial] = reply_done_time[index % COMMAND_SLOTS];
+    end
+    finish_stream();
+
+    misses = 0;
+    for (slot = 0; slot <= trials; slot++) begin
+      bit old_value;
+      bit new_value;
+      string taken;
+      old_value = slot_folded[slot] === slot_alternatives[slot][127:64];
+      new_value = slot_folded[slot] === slot_alternatives[slot][63:0];
+      taken = new_value ? "the new value" : old_value ? "the old value" : "neither value";
+      if (slot == 0) begin
+        if (!old_value)
+          fail($sformatf("slot 0, with no write near its start, gives signature %h, expected %h",
+                         slot_folded[0], slot_alternatives[0][127:64]));
+        continue;
+      end
+      $display("slot_start_write slot %0d: DMRS write pushed %0d cycles ahead, addressed at %.2f ns and completed at %.2f ns from the first beat; the slot takes %s",
+               slot, WRITE_LEAD[slot - 1], addressed[slot] - slot_start_time[slot], completed[slot] - slot_start_time[slot], taken);
+      if (!old_value && !new_value)
+        misses++;
+      else if (completed[slot] < slot_start_time[slot] && !new_value)
+        misses++;
+      else if (addressed[slot] > slot_start_time[slot] && !old_value)
+        misses++;
+    end
+    if (misses > 0)
+      fail($sformatf("%0d of %0d slots with a DMRS write near their start are not processed as the specification states",
+                     misses, trials));
   endtask
 
   task automatic run_reset_ahb();
@@ -1368,6 +1508,8 @@ module freshet_tb;
     source_random = 32'h1234_5678 ^ 32'(seed);
     monitor_epoch = 0;
     monitor_epoch_seen = 0;
+    monitor_folding = 1'b0;
+    slot_starts = 0;
     monitor_limit = 0;
     monitor_armed = 1'b0;
     monitor_arm_in_reset = 1'b1;
@@ -1454,6 +1596,10 @@ module freshet_tb;
       run_stream_case("config", 1'b0, SINK_ALWAYS);
     else if (test == "table_write")
       run_table_write();
+    else if (test == "slot_length")
+      run_slot_length();
+    else if (test == "slot_start_write")
+      run_slot_start_write();
     else if (test == "bist")
       run_bist();
     else if (test == "bist_fault" && fault_partition >= 0 && fault_partition < 8)
