@@ -66,3 +66,4 @@ partition-abstract:
 -include flow/ci.mk
 -include flow/signoff.mk
 -include flow/bist.mk
+-include flow/handoff.mk
