@@ -174,3 +174,8 @@ $(HANDOFF_TOP)/freshet_top_%.sdc: constraints/freshet_top_%.sdc $(HANDOFF_WORK)/
 		|| { tail -20 $(HANDOFF_FLOW)/logs/asap7/freshet_top/$(TOP_VARIANT)/sdc_$*.log; exit 1; }
 	$(call HANDOFF_SDC_HEADER,freshet_top,$(TOP_VARIANT))
 
+# IR drop report of both levels, written into doc/ir_drop.rst and doc/images
+.PHONY: ir-report
+ir-report:
+	CHECKS_SCRATCH=$(CURDIR)/build/ir_report scripts/ir_report --partition-variant $(PARTITION_VARIANT) \
+		--top-variant $(TOP_VARIANT)
