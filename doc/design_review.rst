@@ -180,7 +180,9 @@ written.
      - low
      - Fixed at 10 (a 100-RB LTE carrier), the DSS case of a 20 MHz NR
        carrier.
-     - Reference model and bench run ``config``.
+     - Reference model, and the pilot check, which compares ``pilot_crs``
+       at every partition with the model in the config case. The bench's
+       estimates hardly depend on the CRS bits.
    * - P6
      - A slot that does not have 14 x 1,272 beats leaves the symbol count
        of the partitions and the generators wrong until the next slot
@@ -190,7 +192,9 @@ written.
        count, and a partition emits a slot's estimates only after both of
        its DMRS symbols were fitted, so the aligner's count of 35,616 beats
        a slot stays in step.
-     - Not covered by a bench run.
+     - Bench run ``slot_length`` (slots cut in symbols 2 and 7 and one
+       700 beats long, each between regular slots, which match in full),
+       and the pilot check on the same case.
    * - P7
      - On a DMRS tone that carries CRS, the CRS observation r is the same
        resource element as the DMRS observation, rotated, so the per-tone
@@ -214,7 +218,10 @@ written.
      - low
      - Not fixed. Software writes the per-slot registers while the stream
        is stopped or well inside a slot.
-     - Not covered by a bench run.
+     - Bench run ``slot_start_write``, which fails and is listed under
+       Known misses in the top-level testbench's document: of six slots
+       with a DMRS write 18 to 1 cycles ahead of their first beat, the one
+       written 8 cycles ahead is processed with neither value.
    * - P9
      - ``est_hold`` is shared by the eight streams, so streams that drift 8
        or more estimates apart would fill one queue while another waits,
