@@ -33,21 +33,15 @@ top-floorplan:
 top-place:
 	$(TOP_ORFS) place
 
-# The test modes' clock and enable skews, which the func tree leaves, are
-# balanced in a session of their own with only the fast corner, since with
-# both loaded the generated group clocks take the slow corner's latency up
-# to their gates at the fast one. Hold misses of all three modes then get
-# delay cells as far as func setup allows, once before routing and once on
-# the routed database.
+# Hold misses of all three modes get delay cells as far as func setup
+# allows, each test mode judged in a session with only the fast corner,
+# since with both loaded the generated group clocks take the slow corner's
+# latency up to their gates at the fast one.
 TOP_HOLD = ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_STEP_FAST=11 ECO_STEP_SLOW=30
 TOP_HOLD_NEEDS = $(TOP_RESULTS)/hold_shift.needs $(TOP_RESULTS)/hold_capture.needs
 
 top-cts:
 	$(TOP_ORFS) cts
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/func_arrivals.tcl RUN_LOG_NAME_STEM=4_2_func_arrivals \
-		CORNERS=fast TEST_SKEW_SOURCE=4_cts
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/test_skew.tcl RUN_LOG_NAME_STEM=4_3_test_skew \
-		CORNERS=fast TEST_SKEW_SOURCE=4_cts TEST_SKEW_TARGET=4_cts
 	$(MAKE) top-hold ECO_SOURCE=4_cts ECO_STEP=4_4
 
 # hold repair across the modes, on ECO_SOURCE in place

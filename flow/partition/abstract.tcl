@@ -27,3 +27,12 @@ if {[file exists $spef]} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+# register clock insertion at this corner, for the top's tree
+lassign [::clock_arrival::measure core_clk] clock pins means
+set times {}
+dict for {pin corners} $pins { lappend times {*}[dict values $corners] }
+set insertion [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.insertion w]
+puts $insertion [format "mean %.1f min %.1f max %.1f registers %d" [expr {[lindex [dict values $means] 0] * 1e12}] \
+  [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}] [llength $times]]
+close $insertion

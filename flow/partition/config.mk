@@ -63,4 +63,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # threads
-export NUM_CORES = 4
+export NUM_CORES = 8

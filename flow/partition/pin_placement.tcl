@@ -27,12 +27,20 @@ foreach port [dict keys $bits] {
 }
 
 # south edge on M5
-# inputs fill the west half and outputs the east half, lowest bit first, each
-# spread evenly and snapped to an M5 track
+# core_clk sits at the middle of the edge, so that the partition's tree and
+# the top's trunk both end at its centre line; the other inputs fill the west
+# half and the outputs the east half, lowest bit first, each spread evenly and
+# snapped to an M5 track
 set track_offset 0.012
 set track_pitch 0.048
 set margin 2.0
-foreach group [list $inputs $outputs] left [list $die_left $middle] right [list $middle $die_right] {
+set clock_gap 2.0
+set x [expr {$track_offset + round(($middle - $track_offset) / $track_pitch) * $track_pitch}]
+place_pin -pin_name core_clk -layer M5 -location [list $x $die_bottom] -pin_size {0.024 0.192} -force_to_die_boundary
+
+set data_inputs [lrange $inputs 1 end]
+foreach group [list $data_inputs $outputs] left [list $die_left [expr {$middle + $clock_gap}]] \
+  right [list [expr {$middle - $clock_gap}] $die_right] {
   set names {}
   foreach port $group {
     if {![dict exists $bits $port]} { error "port $port is missing from the netlist" }

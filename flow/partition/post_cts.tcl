@@ -1,28 +1,55 @@
-# SRAM clock pins onto the nearest leaf of the register tree
-set drivers {}
-foreach inst [[ord::get_db_block] getInsts] {
+# SRAM leaf drivers
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the nearest register leaf. It sits at the same depth as that
+# leaf, so the SRAM is clocked with the registers that it reads into and
+# writes from.
+set block [ord::get_db_block]
+set leaf_drivers {}
+foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  if {[dict exists $drivers $net]} continue
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { dict set drivers $net [[$iterm getInst] getLocation] }
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+      dict set leaf_drivers $driver 1
+    }
   }
 }
 foreach pin $::sram_clock_pins {
+  set sram [$pin getInst]
   set box [$pin getBBox]
   set nearest ""
   set distance 1e18
-  dict for {net location} $drivers {
-    lassign $location x y
+  foreach driver [dict keys $leaf_drivers] {
+    lassign [$driver getLocation] x y
     set d [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
     if {$d < $distance} {
       set distance $d
-      set nearest $net
+      set nearest $driver
     }
   }
-  $pin connect $nearest
-  puts "[[$pin getInst] getName] clocked from [$nearest getName], [ord::dbu_to_microns $distance] um from its driver"
+  set master [$nearest getMaster]
+  set parent [[$nearest findITerm A] getNet]
+
+  set name [$sram getName]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $master ${name}_clock_leaf]
+  set outline [$sram getBBox]
+  set gap [ord::microns_to_dbu 1.5]
+  if {[$box xCenter] - [$outline xMin] > [$outline xMax] - [$box xCenter]} {
+    set x [expr {[$outline xMax] + $gap}]
+  } else {
+    set x [expr {[$outline xMin] - $gap - [$master getWidth]}]
+  }
+  $buffer setLocation $x [expr {[$box yCenter] - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts "$name clocked by [$buffer getName] from [$parent getName], beside leaf [$nearest getName]"
 }
+detailed_placement
 
 # port budgets against the built tree, then repair
 set ::clock_tree_built 1

@@ -16,8 +16,8 @@ foreach port {scan_mode scan_divider_enable} {
     -buffer_name ${port}_input -net_name ${port}_buffered
 }
 
-# The clock muxes' select pins get a buffer of their own beside them, so
-# that the slew of the long scan_mode net stays off the clock paths.
+# Each tap's clock mux select pins get a buffer of their own beside them,
+# so that the slew of the long scan_mode net stays off the clock paths.
 proc buffered_net {port} {
   foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -30,27 +30,57 @@ proc buffered_net {port} {
   }
   error "case_nets.tcl: no buffer after $port"
 }
-set loads {}
-set sum_x 0
-set sum_y 0
+set taps {}
 foreach iterm [[buffered_net scan_mode] getITerms] {
-  if {[$iterm isInputSignal] && [regexp {^u_test_control/u_(group|hclk)_mux} [[$iterm getInst] getName]]} {
-    lappend loads [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  if {[$iterm isInputSignal] && [regexp {^u_test_control/u_(group|hclk)_mux} [string map {\\ ""} [[$iterm getInst] getName]]]} {
     lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+    dict lappend taps [expr {round($x / 20000.0)}] $iterm
   }
 }
-if {![llength $loads]} {
+if {![dict size $taps]} {
   error "case_nets.tcl: no clock mux select pin found on scan_mode"
 }
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins $loads \
-  -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $loads]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $loads]}]]] \
-  -buffer_name scan_mode_clock_select -net_name scan_mode_clock_select
-puts "case_nets.tcl: [llength $loads] clock mux select pins on scan_mode_clock_select"
+dict for {tap iterms} $taps {
+  set loads {}
+  foreach iterm $iterms {
+    lappend loads [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  }
+  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name scan_mode_clock_select_$tap -net_name scan_mode_clock_select_$tap
+  puts "case_nets.tcl: [llength $loads] clock mux select pins on scan_mode_clock_select_$tap"
+}
+
+# Scan inputs stand under case analysis in func, and scan outputs are
+# constant behind their scan_mode gates, so the flow's port buffers pass
+# over both. Each gets a buffer where its channel reaches the spine, the
+# first rows above its pin, and design repair below sees their nets.
+source [file join [file dirname [info script]] geometry.tcl]
+set spine_entry [expr {[lindex [partition_rows] 0] + [[partition_master] getHeight] + [ord::microns_to_dbu 2.0]}]
+set scan_ports {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction index]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y $spine_entry
+  set net [[$bterm getNet] getName]
+  if {$direction eq "in"} {
+    set port [get_ports [$bterm getName]]
+    lappend scan_ports $port
+    unset_case_analysis $port
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $net] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name scan_${direction}_${index}_port -net_name scan_${direction}_${index}_port
+}
+puts "case_nets.tcl: [llength $scan_ports] scan inputs and their outputs buffered at their pins"
 
 estimate_parasitics -placement
 repair_design
 foreach port {scan_mode scan_divider_enable} {
   set_case_analysis 0 [get_ports $port]
+}
+foreach port $scan_ports {
+  set_case_analysis 0 $port
 }

@@ -6,7 +6,7 @@ TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FRESHET_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
 
 # partition views
-PARTITION_VIEWS ?= $(FRESHET_ROOT)/build/partition/results/asap7/freshet_partition/base
+export PARTITION_VIEWS ?= $(FRESHET_ROOT)/build/partition/results/asap7/freshet_partition/clocked
 PARTITION_LEF ?= $(PARTITION_VIEWS)/freshet_partition.lef
 PARTITION_LIB_SLOW ?= $(PARTITION_VIEWS)/freshet_partition_slow.lib
 PARTITION_LIB_FAST ?= $(PARTITION_VIEWS)/freshet_partition_fast.lib
@@ -79,8 +79,19 @@ export PLACE_DENSITY = 0.45
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+# The distribution above the leaves is built by script; the tree builder
+# takes the leaf nets, with the partitions' clock buffer and clusters
+# bounded to 30 um. The chains start at a guess and post_cts.tcl sets
+# their length from the measured arrivals.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 30
+export TOP_PARTITION_CHAIN = 2
+export TOP_SPINE_CHAIN = 1
+export TOP_HCLK_CHAIN = 6
+export TOP_CONTROL_CHAIN = 12
 # At 20 ps the func repair took 8,450 buffers for the same worst hold as
 # 632 at 10. The constraints already carry 10 ps of hold uncertainty.
 export HOLD_SLACK_MARGIN = 10

@@ -105,6 +105,8 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
+source [file join [file dirname [info script]] legalize.tcl]
+set masters [cell_masters]
 
 # chains of delay cells at each pin, named by the stage that they join
 set touched {}
@@ -141,7 +143,7 @@ global_connect
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+legalize_changed $masters
 check_placement -verbose
 
 # nets of moved cells lose their wires

@@ -17,8 +17,16 @@ set_io_pin_constraint -pin_names [get_ports fft_*] -region left:[join $spine -]
 set_io_pin_constraint -pin_names [get_ports eq_*] -region right:[join $spine -]
 
 # bus, clocks, reset and test control at the middle channel
-set middle [concat [get_ports ahb_*] [get_ports {core_clk hclk test_clk core_rst_n scan_mode scan_enable scan_divider_enable}]]
+set middle [concat [get_ports ahb_*] [get_ports {core_rst_n scan_mode scan_enable scan_divider_enable}]]
 set_io_pin_constraint -pin_names $middle -region bottom:[join [lindex $bands 1] -]
+
+# The clock pins sit at the middle channel's centre, under the trunks'
+# centre buffer, core_clk and test_clk the same distance either side.
+set centre [to_microns [expr {([lindex $columns 1] + $width + [lindex $columns 2]) / 2}]]
+foreach port {core_clk test_clk hclk} offset {-1.5 1.5 4.5} {
+  set x [expr {0.012 + round(($centre + $offset - 0.012) / 0.048) * 0.048}]
+  place_pin -pin_name $port -layer M5 -location [list $x 0] -pin_size {0.024 0.192} -force_to_die_boundary
+}
 
 # Each chain port goes to the channel beside its stagger group: a
 # partition's chains are found through at most two cells (scan outputs pass

@@ -1,0 +1,289 @@
+# top clock distribution
+# core_clk and test_clk each run up the middle channel to the centre of the
+# spine and out along it as an H-tree of equal branches, one tap for each
+# stagger group at the x of its two partitions' clock pins. The group's gate
+# and mux sit at the tap, and its root buffer drives delay chains: one to
+# both partition pins, and one to the group's registers in each spine
+# region. post_cts.tcl sets the chains' lengths so that the spine registers
+# meet the partitions' own insertion, and only the leaves below the spine
+# chains are left to the tree builder.
+source [file join [file dirname [info script]] geometry.tcl]
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Synthesis builds each clock mux from NAND2x1 gates; the strongest NAND2
+# takes about 45 ps off the register latencies.
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^u_test_control/u_(group|hclk)_mux} $name] && [regsub {^NAND2x[0-9p]+_} $master NAND2x2_ strong]} {
+    $inst swapMaster [$db findMaster $strong]
+  }
+}
+# the trunks and roots are common to both halves of every group, so they
+# take the fastest threshold; the chains match the partitions' own tree
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set chain_master [$db findMaster BUFx12_ASAP7_75t_L]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc instance {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "clock_tree.tcl: no instance $name" }
+  return $inst
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "clock_tree.tcl: no net on port $name" }
+  return [$bterm getNet]
+}
+
+# a buffer at x y (microns) from a net, driving a new net
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# the output of a mux: the pin whose net leaves the mux's own cells
+proc mux_output {cells} {
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getInst] ni $cells} { return [$iterm getNet] }
+      }
+    }
+  }
+  error "clock_tree.tcl: no output found among [llength $cells] mux cells"
+}
+
+# cells of one module instance, by name prefix
+proc cells_of {prefix} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $prefix/* [string map {\\ ""} [$inst getName]]]} { lappend found $inst }
+  }
+  if {![llength $found]} { error "clock_tree.tcl: no cells under $prefix" }
+  return $found
+}
+
+# taps
+# group g holds partitions g and g + 4, one above the spine and one below
+set tap_x {}
+set spine_bottom 1e9
+set spine_top -1e9
+for {set group 0} {$group < 4} {incr group} {
+  set xs {}
+  foreach index [list $group [expr {$group + 4}]] {
+    set box [[[instance u_partition_$index] findITerm core_clk] getBBox]
+    lappend xs [to_microns [$box xCenter]]
+    set outline [[instance u_partition_$index] getBBox]
+    if {[$box yCenter] > ([$outline yMin] + [$outline yMax]) / 2} {
+      set spine_bottom [expr {min($spine_bottom, [to_microns [$outline yMax]])}]
+    } else {
+      set spine_top [expr {max($spine_top, [to_microns [$outline yMin]])}]
+    }
+  }
+  if {abs([lindex $xs 0] - [lindex $xs 1]) > 1.0} { error "clock_tree.tcl: group $group clock pins are not above one another: $xs" }
+  lappend tap_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
+}
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set centre [expr {([lindex $tap_x 1] + [lindex $tap_x 2]) / 2}]
+set west [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}]
+set east [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}]
+puts [format "clock_tree.tcl: spine %.2f to %.2f, taps %s, centre %.2f" $spine_bottom $spine_top $tap_x $centre]
+
+# two trunks of one shape
+# Each trunk has two stages: the centre buffer drives both halves of the
+# spine, and each quarter buffer the gates or muxes of its two groups.
+# core_clk runs two rows below the spine's middle and test_clk two rows
+# above it.
+set offset [expr {2 * [to_microns $row_height]}]
+foreach trunk {core test} clock {core_clk test_clk} y [list [expr {$spine_middle - $offset}] [expr {$spine_middle + $offset}]] {
+  set root [clock_buffer clock_${trunk}_centre $trunk_master $centre $y [port_net $clock]]
+  set quarter_west [clock_buffer clock_${trunk}_quarter_west $trunk_master $west $y $root]
+  set quarter_east [clock_buffer clock_${trunk}_quarter_east $trunk_master $east $y $root]
+  for {set group 0} {$group < 4} {incr group} {
+    dict set taps $trunk $group [expr {$group < 2 ? $quarter_west : $quarter_east}]
+  }
+  dict set centres $trunk $root
+}
+
+# group gates, muxes and roots at their taps
+# the hclk mux shares group 1's test clock, so it sits at tap 1 too
+set gate_y [expr {$spine_middle + $offset + [to_microns $row_height]}]
+set mux_y $spine_middle
+for {set group 0} {$group < 4} {incr group} {
+  set x [lindex $tap_x $group]
+  set gate [instance u_test_control/u_group_gate_$group/u_icg]
+  place_at $gate $x $gate_y
+  move_loads [list [$gate findITerm CLK]] [dict get $taps test $group]
+
+  set mux_cells [cells_of u_test_control/u_group_mux_$group]
+  foreach inst $mux_cells {
+    place_at $inst $x $mux_y
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq [port_net core_clk]} {
+        move_loads [list $iterm] [dict get $taps core $group]
+      }
+    }
+  }
+
+  # the mux output splits into the partitions and the spine registers
+  set mux_net [mux_output $mux_cells]
+  set partition_pins {}
+  set spine_loads {}
+  foreach iterm [$mux_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "freshet_partition"} {
+      lappend partition_pins $iterm
+    } else {
+      lappend spine_loads $iterm
+    }
+  }
+  if {[llength $partition_pins] != 2} { error "clock_tree.tcl: group $group drives [llength $partition_pins] partitions" }
+  set root [clock_buffer clock_group_root_$group $trunk_master $x $mux_y $mux_net]
+  set net $root
+  for {set stage 0} {$stage < $::env(TOP_PARTITION_CHAIN)} {incr stage} {
+    set net [clock_buffer clock_partition_${group}_chain_$stage $chain_master $x $mux_y $net]
+  }
+  move_loads $partition_pins $net
+
+  # Each spine region that holds registers of the group gets a chain of
+  # its own, starting at their centre, so that every leaf cluster stays in
+  # one region.
+  set by_region {}
+  foreach iterm $spine_loads {
+    lassign [[$iterm getInst] getLocation] lx ly
+    set lx [to_microns $lx]
+    set region [expr {$lx < $west ? 0 : ($lx < $centre ? 1 : ($lx < $east ? 2 : 3))}]
+    dict lappend by_region $region $iterm
+  }
+  dict for {region iterms} $by_region {
+    set sum_x 0.0
+    foreach iterm $iterms { set sum_x [expr {$sum_x + [to_microns [lindex [[$iterm getInst] getLocation] 0]]}] }
+    set net $root
+    for {set stage 0} {$stage < $::env(TOP_SPINE_CHAIN)} {incr stage} {
+      set net [clock_buffer clock_spine_${group}_${region}_chain_$stage $chain_master [expr {$sum_x / [llength $iterms]}] \
+        [expr {$mux_y - $offset}] $net]
+    }
+    move_loads $iterms $net
+    dict set leaves spine_${group}_$region $net
+    puts "clock_tree.tcl: group $group, region $region: [llength $iterms] clock pins"
+  }
+}
+
+# hclk
+# the port enters the spine at the middle channel and runs to the mux at
+# tap 1; the mux's root then reaches the bus registers through a chain of
+# its own
+set hclk_mux_cells [cells_of u_test_control/u_hclk_mux]
+set x [lindex $tap_x 1]
+foreach inst $hclk_mux_cells {
+  place_at $inst $x [expr {$mux_y + [to_microns $row_height]}]
+}
+set hclk_in [clock_buffer clock_hclk_entry $trunk_master $centre $spine_middle [port_net hclk]]
+foreach iterm [[port_net hclk] getITerms] {
+  if {[$iterm isInputSignal] && [string match u_test_control/u_hclk_mux/* [string map {\\ ""} [[$iterm getInst] getName]]]} {
+    move_loads [list $iterm] $hclk_in
+  }
+}
+set ahb_net [mux_output $hclk_mux_cells]
+set ahb_loads {}
+set sum_x 0
+set sum_y 0
+foreach iterm [$ahb_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lappend ahb_loads $iterm
+  lassign [[$iterm getInst] getLocation] lx ly
+  set sum_x [expr {$sum_x + $lx}]
+  set sum_y [expr {$sum_y + $ly}]
+}
+set ahb_x [to_microns [expr {$sum_x / [llength $ahb_loads]}]]
+set ahb_y [to_microns [expr {$sum_y / [llength $ahb_loads]}]]
+set net [clock_buffer clock_hclk_root $trunk_master $x [expr {$mux_y + [to_microns $row_height]}] $ahb_net]
+for {set stage 0} {$stage < $::env(TOP_HCLK_CHAIN)} {incr stage} {
+  set net [clock_buffer clock_hclk_chain_$stage $chain_master $ahb_x $ahb_y $net]
+}
+move_loads $ahb_loads $net
+dict set leaves hclk $net
+
+# test-control registers
+# the counter, the scan-enable flops and the sample gate take test_clk from
+# the centre of its trunk through a chain that sets them at the groups' mean
+set control_loads {}
+set sum_x 0
+set sum_y 0
+foreach iterm [[port_net test_clk] getITerms] {
+  if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clock_test_centre"} continue
+  lappend control_loads $iterm
+  lassign [[$iterm getInst] getLocation] lx ly
+  set sum_x [expr {$sum_x + $lx}]
+  set sum_y [expr {$sum_y + $ly}]
+}
+set control_x [to_microns [expr {$sum_x / [llength $control_loads]}]]
+set control_y [to_microns [expr {$sum_y / [llength $control_loads]}]]
+set net [dict get $centres test]
+for {set stage 0} {$stage < $::env(TOP_CONTROL_CHAIN)} {incr stage} {
+  set net [clock_buffer clock_control_chain_$stage $chain_master $control_x $control_y $net]
+}
+move_loads $control_loads $net
+dict set leaves control $net
+
+# the trunks, roots and chains keep their place from here on
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(core|test|group_root|partition|spine|hclk|control)_} [$inst getName]] ||
+      [regexp {^u_test_control/u_(group_gate_\d/u_icg|group_mux_\d/|hclk_mux/)} [string map {\\ ""} [$inst getName]]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# leaves for the tree builder
+# every gated net below a leaf root is named too, since with a list the
+# builder skips any net that is not on it
+proc gated_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend found $gated
+        lappend found {*}[gated_nets $gated]
+      }
+    }
+  }
+  return $found
+}
+set clock_nets {}
+dict for {leaf net} $leaves {
+  lappend clock_nets [$net getName]
+  foreach gated [gated_nets $net] { lappend clock_nets [$gated getName] }
+}
+puts "clock_tree.tcl: [llength $clock_nets] nets for the tree builder"
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_nets " "]]
