@@ -61,7 +61,7 @@ for line in open(arguments.config):
         settings[match.group(1)] = match.group(2)
 interface = open(os.path.join(ROOT, "doc/interface.rst")).read()
 port_table = interface[interface.index("Partition ports"):]
-port_table = port_table[:port_table.index("cfg fields")]
+port_table = port_table[:port_table.index("\ncfg_address")]
 ports = re.findall(r"^``(\w+)``\s+(in|out)\s", port_table, re.MULTILINE)
 
 MAX_CHAIN = 360
@@ -214,10 +214,13 @@ for port, direction in ports:
     check(bits, f"port {port} of the port table is missing")
     for _, name in bits:
         order.append(name)
+        if name == "core_clk":
+            check(abs(placed[name] - middle) <= 0.05 * units, f"core_clk is not at the middle of the edge")
+            continue
         side = placed[name] < middle if direction == "in" else placed[name] > middle
         check(side, f"{name} is not in the {'west' if direction == 'in' else 'east'} half")
 check(len(order) == len(placed), f"ports outside the port table: {sorted(set(placed) - set(order))}")
-inputs = [name for name in order if placed[name] < middle]
+inputs = [name for name in order if placed[name] < middle and name != "core_clk"]
 outputs = [name for name in order if placed[name] > middle]
 for group in (inputs, outputs):
     xs = [placed[name] for name in group]
