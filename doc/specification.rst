@@ -381,6 +381,74 @@ ASAP7's scan flop has only an inverted output, so chains invert, and scan
 outputs are gated by ``scan_mode``. No chain ends on a synchronizer's first
 stage.
 
+Clock distribution
+------------------
+
+The partition's ``core_clk`` pin is at the middle of its spine-facing edge,
+on M5. The partition's tree is built from that pin by the tree builder with
+LVT ``BUFx12`` buffers. Each SRAM has a ``BUFx12`` of its own beside its
+clock pin, fed from the net that feeds the nearest register leaf, so the
+SRAM is clocked at the depth of the registers it reads into and writes
+from. Every clock pin of the tree, SRAMs included, must see at most 60 ps
+of slew at TT. The partition's views give its mean register insertion at
+each corner, and the top's tree is built to it.
+
+At the top, ``core_clk`` and ``test_clk`` enter at the middle channel of
+the south edge, 1.5 um either side of its centre, and ``hclk`` beside them.
+Each of ``core_clk`` and ``test_clk`` has a trunk of two SLVT ``BUFx24``
+stages. The centre buffer sits at the middle of the spine and drives both
+halves of it. Each quarter buffer sits at the channel between two groups and
+drives the two taps of its half over wires of equal length. Tap g lies on
+the spine's centre line at the x of the clock pins of partitions g and g+4,
+20 um from each. At the tap sit group g's ICG (fed from the test_clk
+trunk), its clock mux (fed from the core_clk trunk and the ICG) and a root
+``BUFx24``. The root drives two kinds of delay chains of LVT ``BUFx12``:
+
+* a partition chain to both partition clock pins, of the same length in
+  every group, so that the four groups arrive together, as capture needs;
+* one spine chain for each spine region that holds registers of the group,
+  starting at their centre. The tree builder builds the leaf trees below
+  these chains only, with clusters of at most 16 sinks within 30 um.
+
+The hclk port runs to its test mux at tap 1, where it shares group 1's ICG,
+and the mux's root reaches the AHB-Lite registers through a chain of its
+own. The test-control registers take test_clk from the trunk's centre
+through a chain. After the leaf trees are built, every chain's length is
+set from the measured arrivals at SS and FF: the spine chains to the
+partitions' mean register arrival, the hclk chain to group 1's, and the
+test-control chain to the groups' mean. The flow builds all of this by
+script from the floorplan, finding every object by query.
+
+====================================================  ===========  ==========
+target                                                corner       limit
+====================================================  ===========  ==========
+core_clk at the partition clock pins, after the port  SS           250 ps
+mean register arrival, partitions included            SS           600 ps
+registers on port paths, from that mean                SS and FF    20 ps
+skew inside a group                                   TT           40 ps
+group means in capture, from each other                SS and FF    20 ps
+slew at every clock pin                               TT           60 ps
+====================================================  ===========  ==========
+
+The 5% derates act on the clock latency that a port path's register does
+not share with the register that the port budget refers to, which in the
+worst case is all of it. With a mean arrival L, setup then loses about
+0.1 L and hold needs about 0.1 L of path beyond the clock-to-output. At the
+mean arrival of 560 ps at SS and 370 ps at FF that the plan above gives,
+the windows inside the block are:
+
+===============  =====================================  =========================
+port             setup at SS                            hold at FF
+===============  =====================================  =========================
+``eq_*`` out     1000 - 650 - 30 - 56 = 264 ps          10 + 37 = 47 ps of path
+``eq_tready``    1000 - 650 - 30 - 56 = 264 ps          10 + 37 = 47 ps of path
+``fft_*`` in     1000 - 450 - 30 - 56 = 464 ps          10 + 37 = 47 ps of path
+``fft_tready``   1000 - 450 - 30 - 56 = 464 ps          10 + 37 = 47 ps of path
+===============  =====================================  =========================
+
+The 30 ps is the setup uncertainty and the 10 ps the hold uncertainty. The
+first top layout, with about 800 ps of latency, lost 80 ps here.
+
 Timing budgets
 --------------
 
