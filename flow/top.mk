@@ -13,7 +13,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-hold top-route top-repair top-eco top-finish top-bumps top-image top-timing
+.PHONY: top top-synth top-floorplan top-place top-cts top-hold top-route top-eco top-finish top-bumps top-image top-timing
 
 # the whole top, one step after the other
 top:
@@ -22,6 +22,7 @@ top:
 	$(MAKE) top-place
 	$(MAKE) top-cts
 	$(MAKE) top-route
+	$(MAKE) top-eco
 	$(MAKE) top-finish
 
 top-synth:
@@ -37,7 +38,7 @@ top-place:
 # allows, each test mode judged in a session with only the fast corner,
 # since with both loaded the generated group clocks take the slow corner's
 # latency up to their gates at the fast one.
-TOP_HOLD = ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_STEP_FAST=11 ECO_STEP_SLOW=30
+TOP_HOLD = ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_STEP_FAST=11 ECO_STEP_SLOW=30 ECO_MAX_CELLS=300
 TOP_HOLD_NEEDS = $(TOP_RESULTS)/hold_shift.needs $(TOP_RESULTS)/hold_capture.needs
 
 top-cts:
@@ -53,17 +54,8 @@ top-hold:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/hold_eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEP)_hold_eco \
 		ECO_SOURCE=$(ECO_SOURCE) ECO_TARGET=$(ECO_SOURCE) ECO_NEEDS="$(TOP_HOLD_NEEDS)" $(TOP_HOLD)
 
-# scan ports, test_clk's registers and the slews that repair left under case
-# analysis, by ECO on the routed database; on the final top its incremental
-# route had reached 40% of its first pass (2,576 markers) after 11 minutes
-# when it was stopped for time, so make top leaves it out
-top-repair:
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/repair_eco.tcl RUN_LOG_NAME_STEM=5_6_repair \
-		ECO_SOURCE=5_route ECO_TARGET=5_route
-
-# the last hold misses, by ECO on the routed database; on the final top the
-# incremental route did not converge (328,000 markers early in its first
-# pass after 6,229 cells and 2,010 moves), so make top leaves it out
+# the last hold misses of all three modes on the routed database; only the
+# new delay cells move, and more than 300 of them stop the step
 top-eco:
 	$(MAKE) top-hold ECO_SOURCE=5_route ECO_STEP=5_4
 

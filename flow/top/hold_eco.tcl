@@ -94,6 +94,18 @@ foreach item [lrange [lsort -integer -decreasing -index 1 $short] 0 19] {
 }
 puts "hold_eco: [llength $ports] port endpoints left to the constraints' owners: [lrange $ports 0 9]"
 
+# A routed database takes only the last few paths; more means that closure
+# before routing failed, and the incremental route would not converge.
+set cells [tcl::mathop::+ 0 {*}[dict values $chains]]
+if {$routed && $cells > $::env(ECO_MAX_CELLS)} {
+  error "hold_eco: $cells delay cells exceed the routed ECO's limit of $::env(ECO_MAX_CELLS)"
+}
+if {$routed && $cells == 0} {
+  puts "hold_eco: nothing to repair, database unchanged"
+  write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb
+  exit
+}
+
 # routed database: fillers out and the router told of the edits
 if {$routed} {
   remove_fillers
