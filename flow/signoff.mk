@@ -23,6 +23,7 @@ signoff-partition:
 	$(MAKE) FLOW_VARIANT=$(SIGNOFF_VARIANT) partition-route
 	$(MAKE) FLOW_VARIANT=$(SIGNOFF_VARIANT) partition-finish
 	$(MAKE) FLOW_VARIANT=$(SIGNOFF_VARIANT) partition-abstract ABSTRACT_SOURCE=6_final
+	$(MAKE) PARTITION_VARIANT=$(SIGNOFF_VARIANT) handoff-abstract
 	signoff run signoff/freshet_partition.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) --record
 
 signoff-top:

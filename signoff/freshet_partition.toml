@@ -3,7 +3,7 @@ design = "designs/freshet_partition.json"
 patience = 4
 
 [vars]
-variant = "base"
+variant = "clocked"
 
 [files]
 synth = "build/partition/results/asap7/freshet_partition/$variant/1_2_yosys.v"
@@ -78,3 +78,21 @@ files = [
 ]
 timescale = "1ns/1ps"
 plusargs = ["+test=slot_length"]
+
+# views/ holds the partition's committed views, made by make handoff-views;
+# make handoff-abstract rebuilds them from the final database
+[[rebuilt]]
+committed = "views/freshet_partition.lef"
+built = "build/handoff/partition/$variant/freshet_partition.lef"
+
+[[rebuilt]]
+committed = "views/freshet_partition_slow.lib"
+built = "build/handoff/partition/$variant/freshet_partition_slow.lib"
+
+[[rebuilt]]
+committed = "views/freshet_partition_typical.lib"
+built = "build/handoff/partition/$variant/freshet_partition_typical.lib"
+
+[[rebuilt]]
+committed = "views/freshet_partition_fast.lib"
+built = "build/handoff/partition/$variant/freshet_partition_fast.lib"

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 8
 
 [vars]
-variant = "final"
+variant = "clocked"
 views = "built"
-partition = "build/partition/results/asap7/freshet_partition/base"
+partition = "build/partition/results/asap7/freshet_partition/clocked"
 
 [files]
 synth = "build/top/results/asap7/freshet_top/$variant/1_2_yosys.v"
