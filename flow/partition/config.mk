@@ -44,6 +44,10 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export IO_CONSTRAINTS = $(PARTITION_FLOW)/pin_placement.tcl
 export PDN_TCL = $(PARTITION_FLOW)/pdn.tcl
+# The top's n-well check counts only the top's own tap master, so the
+# partition's wells must be tapped by the same cell as the top's, whatever
+# the partition's first threshold.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 
 # placement
