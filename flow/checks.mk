@@ -4,10 +4,10 @@ TOP_VARIANT ?= $(FLOW_VARIANT)
 CHECK_VARIANTS = --partition-variant $(PARTITION_VARIANT) --top-variant $(TOP_VARIANT)
 
 .PHONY: checks check-vt-share check-scan check-scan-shift-partition check-scan-shift-top check-four-state \
-	check-flat-timing check-clock-report check-ir-budget check-selftest check-well-taps
+	check-flat-timing check-clock-report check-ir-budget check-selftest check-well-taps check-pilots
 
 checks: check-vt-share check-scan check-scan-shift-partition check-scan-shift-top check-four-state \
-	check-flat-timing check-clock-report check-ir-budget check-well-taps
+	check-flat-timing check-clock-report check-ir-budget check-well-taps check-pilots
 
 check-vt-share:
 	scripts/vt_share $(CHECK_VARIANTS)
@@ -41,3 +41,7 @@ check-selftest:
 # module comes with $(PYTHON_EXE)
 check-well-taps:
 	$(PYTHON_EXE) scripts/well_taps $(CHECK_VARIANTS)
+
+# broadcast DMRS and CRS pilots at every partition against the model's
+check-pilots:
+	tb/pilot_check
