@@ -41,9 +41,24 @@ A whole ``signoff run signoff/freshet_partition.toml -D variant=clocked``
     fail listed: 1 figures are not in runs/signoff.csv (--record writes them): die_aspect_ratio
 
 The record check failed only because the locked limits now hold the die's
-aspect ratio as a goal, which runs/signoff.csv did not yet have. The run was
-repeated with ``--record`` and the views' ``[[rebuilt]]`` table
-(build/signoff/partition_clocked_rec).
+aspect ratio as a goal, which runs/signoff.csv did not yet have.
+
+The top's n-well check then showed why the top reported 3,320 untapped
+wells inside the partitions (runs/top-final): it counts only the top's own
+tap master, ``TAPCELL_ASAP7_75t_R``, and the partition, whose first
+threshold is LVT, was tapped with ``TAPCELL_ASAP7_75t_L``. With the
+partition's taps swapped to the top's master in copies of both GDS, the
+top's lvs check passed in full (7 of 7, build/signoff/lvs_tapprobe). The
+partition now names that tap master and was rebuilt from its floorplan.
+Its placement and tree came out identical (same instance locations), and
+its LEF and Liberty byte for byte the same.
+
+The whole run was repeated on the rebuilt partition with ``--record`` and
+the views' ``[[rebuilt]]`` table (build/signoff/partition_clocked_rec):
+
+::
+
+  SIGNOFF PASS freshet_partition: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 =======================================  =================  =================
 figure                                   partition-signoff  partition-clocked
