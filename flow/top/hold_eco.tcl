@@ -182,7 +182,6 @@ if {$routed} {
   puts "hold_eco: $moved cells moved, wires of $destroyed nets rerouted"
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect

@@ -1,0 +1,225 @@
+set_wire_rc -clock -layer M5
+set ::chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+source /opt/signoff/sdc.tcl
+
+# partition register insertion at each corner, from its views
+set ::insertion {}
+foreach corner {slow fast} {
+  set path [file join $::env(PARTITION_VIEWS) freshet_partition_$corner.insertion]
+  set file [open $path]
+  if {![regexp {^mean ([0-9.]+) } [gets $file] -> mean]} { error "balance.tcl: no mean insertion in $path" }
+  close $file
+  dict set ::insertion $corner [expr {$mean * 1e-12}]
+}
+
+# clock arrival at a pin, by clock and corner
+proc arrival {pin clock} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  if {![dict exists $times $clock]} { error "balance.tcl: $clock does not reach $pin" }
+  return [dict get $times $clock]
+}
+
+# registers below a clock net, through buffers and gates
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+      lappend found [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[registers_below [$out getNet]] }
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins clock} {
+  set sums {}
+  foreach pin $pins {
+    dict for {corner time} [arrival $pin $clock] { dict lappend sums $corner $time }
+  }
+  return [dict map {corner times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+}
+
+# spine chains of one group, one for each region that holds its registers
+proc spine_chains {group} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^(clock_spine_${group}_\\d+_chain)_0\$" [$inst getName] -> prefix]} { lappend found $prefix }
+  }
+  if {![llength $found]} { error "balance.tcl: no spine chain for group $group" }
+  return [lsort $found]
+}
+
+# last buffer of a chain and the net it drives
+proc chain_end {prefix} {
+  set last -1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}_(\\d+)\$" [$inst getName] -> stage]} { set last [expr {max($last, $stage)}] }
+  }
+  if {$last < 0} { error "balance.tcl: no chain $prefix" }
+  return $last
+}
+
+# add or remove buffers at the output end of a chain
+proc resize_chain {prefix change} {
+  set block [ord::get_db_block]
+  set last [chain_end $prefix]
+  for {set i 0} {$i < $change} {incr i} {
+    set end [$block findInst ${prefix}_$last]
+    set net [[$end findITerm Y] getNet]
+    incr last
+    set inst [odb::dbInst_create $block $::chain_master ${prefix}_$last]
+    $inst setLocation {*}[$end getLocation]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${prefix}_${last}_net]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+  }
+  for {set i 0} {$i > $change && $last > 0} {incr i -1} {
+    set end [$block findInst ${prefix}_$last]
+    set input [[$end findITerm A] getNet]
+    set output [[$end findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $end
+    odb::dbNet_destroy $output
+    incr last -1
+  }
+}
+
+# stages that bring an offset nearest zero at both corners
+proc stages_for {offset stage} {
+  set best 0
+  set best_error 1e9
+  for {set n -20} {$n <= 40} {incr n} {
+    set error 0
+    foreach corner {slow fast} {
+      set error [expr {max($error, abs([dict get $offset $corner] - $n * [dict get $stage $corner]))}]
+    }
+    if {$error < $best_error} {
+      set best $n
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+proc ps {times} {
+  return [format "SS %.1f FF %.1f" [expr {[dict get $times slow] * 1e12}] [expr {[dict get $times fast] * 1e12}]]
+}
+
+proc shifted {times change stage} {
+  return [dict map {corner time} $times { expr {$time + $change * [dict get $stage $corner]} }]
+}
+# chain balance
+# Every group's partition chain takes the same length, so that the four
+# groups arrive together, as capture needs. Each spine chain then brings its
+# group's registers to the partitions' mean register arrival, and the hclk
+# and test-control chains bring theirs to group 1's and the groups' mean.
+# Each round measures and resizes, until a round changes nothing, since a
+# chain's last stage also drives its new load.
+# update brings the parasitics up to date after a round's changes, and
+# test_clk is a clock of its own while the test-control chain is measured.
+# Returns the chains that changed.
+proc balance_chains {rounds update update_first} {
+  set changed {}
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports test_clk]
+  create_clock -name test_probe -period 2500 [get_ports test_clk]
+  set_propagated_clock [get_clocks test_probe]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {$round > 1 || $update_first} { {*}$update }
+    sta::worst_slack_cmd max
+    set stage {}
+    foreach corner {slow fast} {
+      set last [chain_end clock_partition_0_chain]
+      set first [dict get [arrival clock_partition_0_chain_0/A core_clk] $corner]
+      set end [dict get [arrival clock_partition_0_chain_$last/Y core_clk] $corner]
+      dict set stage $corner [expr {($end - $first) / ($last + 1)}]
+    }
+    puts "round $round: chain stage [ps $stage]"
+
+    set offsets {}
+    set group_delay {}
+    set worst {slow 1 fast 1}
+    for {set group 0} {$group < 4} {incr group} {
+      set pins [list u_partition_$group/core_clk u_partition_[expr {$group + 4}]/core_clk]
+      set target [dict map {corner time} [mean_arrival $pins core_clk] { expr {$time + [dict get $::insertion $corner]} }]
+      puts "round $round: group $group partitions [ps $target]"
+      foreach prefix [spine_chains $group] {
+        set registers [registers_below [[[[ord::get_db_block] findInst ${prefix}_[chain_end $prefix]] findITerm Y] getNet]]
+        set spine [mean_arrival $registers core_clk]
+        set offset [dict map {corner time} $target { expr {$time - [dict get $spine $corner]} }]
+        dict set offsets $prefix $offset
+        if {[dict get $offset slow] < [dict get $worst slow]} { set worst $offset }
+        puts "round $round: $prefix, [llength $registers] registers, [ps $spine], offset [ps $offset]"
+      }
+      set root [arrival clock_group_root_$group/A core_clk]
+      dict set group_delay $group [dict map {corner time} $target { expr {$time - [dict get $root $corner]} }]
+    }
+    set partition_change [stages_for [dict map {corner time} $worst { expr {-$time} }] $stage]
+    set partition_change [expr {max($partition_change, -[chain_end clock_partition_0_chain])}]
+    set changes {}
+    for {set group 0} {$group < 4} {incr group} {
+      dict set changes clock_partition_${group}_chain $partition_change
+      dict set group_delay $group [shifted [dict get $group_delay $group] $partition_change $stage]
+    }
+    dict for {prefix offset} $offsets {
+      dict set changes $prefix [stages_for [shifted $offset $partition_change $stage] $stage]
+    }
+
+    # hclk registers at group 1's depth below the muxes that share its gate
+    set registers [registers_below [[[[ord::get_db_block] findInst clock_hclk_chain_[chain_end clock_hclk_chain]] findITerm Y] getNet]]
+    set ahb [mean_arrival $registers hclk]
+    set mux [arrival clock_hclk_root/A hclk]
+    set offset [dict map {corner time} [dict get $group_delay 1] { expr {$time - ([dict get $ahb $corner] - [dict get $mux $corner])} }]
+    dict set changes clock_hclk_chain [stages_for $offset $stage]
+    puts "round $round: hclk, [llength $registers] registers, offset [ps $offset]"
+
+    # test-control registers at the groups' depth below the test trunk,
+    # through a group gate and a mux
+    set registers [registers_below [[[[ord::get_db_block] findInst clock_control_chain_[chain_end clock_control_chain]] findITerm Y] getNet]]
+    set control [mean_arrival $registers test_probe]
+    set sums {}
+    for {set group 0} {$group < 4} {incr group} {
+      set gate [arrival u_test_control/u_group_gate_$group/u_icg/GCLK test_probe]
+      set quarter [arrival clock_core_quarter_[expr {$group < 2 ? "west" : "east"}]/Y core_clk]
+      set root [arrival clock_group_root_$group/A core_clk]
+      dict for {corner time} [dict get $group_delay $group] {
+        set mux [expr {[dict get $root $corner] - [dict get $quarter $corner]}]
+        dict lappend sums $corner [expr {[dict get $gate $corner] + $mux + $time - [dict get $control $corner]}]
+      }
+    }
+    set offset [dict map {corner times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+    dict set changes clock_control_chain [stages_for $offset $stage]
+    puts "round $round: test control, [llength $registers] registers, offset [ps $offset]"
+
+    if {[lsort -unique [dict values $changes]] eq "0"} break
+    dict for {prefix change} $changes {
+      if {$change == 0} continue
+      puts "round $round: $prefix [format %+d $change] stages"
+      resize_chain $prefix $change
+      lappend changed $prefix
+    }
+  }
+  delete_clock [get_clocks test_probe]
+  set_case_analysis 0 [get_ports test_clk]
+  return [lsort -unique $changed]
+}
