@@ -54,13 +54,11 @@ top-hold:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/hold_eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEP)_hold_eco \
 		ECO_SOURCE=$(ECO_SOURCE) ECO_TARGET=$(ECO_SOURCE) ECO_NEEDS="$(TOP_HOLD_NEEDS)" $(TOP_HOLD)
 
-# on the routed database, the clock chains set again from the extracted
-# parasitics, then the last hold misses of all three modes; only new cells
-# move, and more than 300 delay cells stop the step
+# the last hold misses of all three modes on the routed database, below a
+# 3 ps margin; only the new delay cells move, and more than 300 of them stop
+# the step
 top-eco:
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco \
-		ECO_SOURCE=5_route ECO_TARGET=5_route
-	$(MAKE) top-hold ECO_SOURCE=5_route ECO_STEP=5_4
+	$(MAKE) top-hold ECO_SOURCE=5_route ECO_STEP=5_4 HOLD_SLACK_MARGIN=3
 
 top-route:
 	$(TOP_ORFS) route

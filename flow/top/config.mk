@@ -97,7 +97,6 @@ export TOP_CONTROL_CHAIN = 12
 export HOLD_SLACK_MARGIN = 10
 
 # routing
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_balance.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 set_wire_rc -clock -layer M5
 set_thread_count $::env(NUM_CORES)
 
@@ -9,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 set routed [expr {[string match 5_* $::env(ECO_SOURCE)] || [string match 6_* $::env(ECO_SOURCE)]}]
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  routed_parasitics $::env(RESULTS_DIR)/$::env(ECO_TARGET)_eco.spef
 } else {
   estimate_parasitics -placement
 }
@@ -186,7 +187,7 @@ if {$routed} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  routed_parasitics $::env(RESULTS_DIR)/$::env(ECO_TARGET)_eco.spef
 } else {
   estimate_parasitics -placement
 }

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 set_wire_rc -clock -layer M5
 
 set ::clock_tree_built 1
@@ -9,7 +10,7 @@ read_sdc [file join [file dirname $::env(TOP_SDC_FILE)] freshet_top_$::env(ECO_M
 
 # routed nets by extraction, the rest by their placement
 if {[string match 5_* $::env(ECO_SOURCE)] || [string match 6_* $::env(ECO_SOURCE)]} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  routed_parasitics $::env(RESULTS_DIR)/$::env(ECO_SOURCE)_$::env(ECO_MODE).spef
 } else {
   estimate_parasitics -placement
 }
