@@ -58,8 +58,9 @@ test-flow-top:
 
 # pictures for the documents, from the flows' own images
 .PHONY: doc-images
-TOP_PICTURE_VARIANT ?= final
+TOP_PICTURE_VARIANT ?= clocked
 doc-images:
 	convert $(PARTITION_REPORTS)/final_all.webp.png -resize 400x -strip -colors 128 doc/images/partition.png
 	convert $(PARTITION_REPORTS)/final_placement.webp.png -resize 400x -strip -colors 128 doc/images/partition_placement.png
 	convert build/top/images/$(TOP_PICTURE_VARIANT)/layout.png -resize 700x -strip -colors 128 doc/images/top.png
+	convert build/top/images/$(TOP_PICTURE_VARIANT)/clock.png -resize 700x -strip -colors 64 doc/images/top_clock.png

@@ -18,3 +18,9 @@ save_image -area $area -width 2000 $::env(TOP_IMAGE)/layout.png
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 save_image -area $area -width 2000 $::env(TOP_IMAGE)/placement.png
+
+# clock nets alone
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Clock" visible true
+gui::set_display_controls "Layers/*" visible true
+save_image -area $area -width 2000 $::env(TOP_IMAGE)/clock.png
