@@ -99,3 +99,30 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 0
      - 0
      - 165,882 with partitions (cells 6,241)
+   * - `partition-clocked <partition-clocked.rst>`_
+     - partition
+     - GDS and a whole sign-off run (PASS, 29 passed)
+     - +61.8 (sign-off, SS)
+     - 0
+     - +3.1 (FF)
+     - not read
+     - 0
+     - 19,949 die (cells 5,459, SRAMs 5,618)
+   * - `top-clocked <top-clocked.rst>`_
+     - top
+     - GDS and a whole sign-off run (FAIL, 27 passed; slack and electrical pending)
+     - +11.1 (sign-off, SS)
+     - 0
+     - -15.5 (func, FF), -8.2 (capture, FF)
+     - 0
+     - 0
+     - 165,104 with partitions (cells 5,463)
+   * - `checks-clocked <checks-clocked.rst>`_
+     - both
+     - own checks on the final layouts (10 of 11 pass)
+     - -0.6 (flat, SS)
+     - -0.6 (flat)
+     - -15.5 (flat, FF)
+     - n/a
+     - n/a
+     - n/a
