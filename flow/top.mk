@@ -22,7 +22,6 @@ top:
 	$(MAKE) top-place
 	$(MAKE) top-cts
 	$(MAKE) top-route
-	$(MAKE) top-eco
 	$(MAKE) top-finish
 
 top-synth:
@@ -56,7 +55,9 @@ top-hold:
 
 # the last hold misses of all three modes on the routed database, below a
 # 3 ps margin; only the new delay cells move, and more than 300 of them stop
-# the step
+# the step. On the clocked top (150 cells, no cell moved) its detailed route
+# rerouted every net and reached 839,402 markers at half its first pass, so
+# make top leaves it out.
 top-eco:
 	$(MAKE) top-hold ECO_SOURCE=5_route ECO_STEP=5_4 HOLD_SLACK_MARGIN=3
 
