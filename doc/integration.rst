@@ -11,29 +11,40 @@ carrier 0) is placed R0 and the south row (``u_partition_4`` to
 the spine. Ports, registers and their timing are given in Interfaces of
 FRESHET-CE, and the function in the FRESHET-CE specification.
 
-The partition is signed off. Its whole sign-off run gives SIGNOFF PASS with
-28 checks (run partition-signoff). The top is not. Its whole sign-off run
-gives SIGNOFF OPEN with 26 checks passed, among them DRC, routing,
-equivalence, gate-level simulation, power and IR drop, while output setup,
-hold, clock slew, scan-port slew and the n-well taps inside the partitions
-stay open (run top-final). The open items are listed under Known weaknesses.
+Both levels are the clocked variants. The partition's ``core_clk`` pin sits
+at the middle of its spine-facing edge and each SRAM has a clock leaf buffer
+of its own. The top carries the clock distribution of the specification
+(section Clock distribution), with a trunk from the middle channel to a tap
+under each stagger group's two partitions.
 
-Every measured figure below names the run that recorded it. Positions and
-sizes without a run come from the flow's scripts. A rebuild of both levels
-is under way, with the partition's ``core_clk`` pin moved to the middle of
-its spine-facing edge and a new clock distribution at the top. Its figures
-are not in these notes, and the places they go are marked.
+The partition is signed off. Its whole sign-off run gives SIGNOFF PASS with
+29 checks (run partition-clocked). The top is not. Its whole sign-off run
+gives SIGNOFF FAIL with 27 checks passed, among them DRC, LVS with the
+n-well taps, routing, equivalence, gate-level simulation, clocks, power and
+IR drop. It fails on hold at FF and TT and on the slew at the scan-port
+buffers (run top-clocked). Its record check failed as well, only because
+the project's figure record still held the earlier top's figures. The open
+items are listed under Known weaknesses.
+
+Every measured figure below names its run: partition-clocked and
+top-clocked for the layouts and their sign-off, checks-clocked for the
+project's own checks on them. Positions and sizes without a run come from
+the flow's scripts. Pin positions were read for these notes from the
+committed LEF and from the top's final layout, and one set of clock
+arrivals from the top's sign-off netlist and parasitics, as marked.
 
 Views
 -----
 
-``make handoff`` builds the views from the final databases of both levels
-(``PARTITION_VARIANT`` and ``TOP_VARIANT`` name the variants, ``base`` and
-``final`` for the runs named here). It writes them under
-``build/handoff/partition/<variant>`` and ``build/handoff/top/<variant>``,
-each folder with a ``SHA256SUMS`` file, and ``make handoff-views`` copies the
+``make handoff`` builds the views from the final databases of both levels.
+``PARTITION_VARIANT`` and ``TOP_VARIANT`` name the variants and default to
+``FLOW_VARIANT``, which is ``base``, so the hand-off of these layouts needs
+``PARTITION_VARIANT=clocked TOP_VARIANT=clocked``. It writes them under
+``build/handoff/partition/clocked`` and ``build/handoff/top/clocked``, each
+folder with a ``SHA256SUMS`` file, and ``make handoff-views`` copies the
 partition's LEF and Liberty into ``views/``, where they are committed. The
-package was not built for these notes.
+package of the clocked variants was read for these notes, and its partition
+LEF and Liberty are the committed views byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +59,12 @@ package was not built for these notes.
    * - ``freshet_partition_<corner>.lib``
      - SS, TT, FF
      - timing model of the partition in function, one file a corner
+   * - ``freshet_partition_<corner>.insertion``
+     - SS, TT, FF
+     - mean, minimum and maximum register insertion from the ``core_clk`` pin, and the register count
+   * - ``freshet_partition_views.sdc``
+     -
+     - the func constraints the Liberty files are written from
    * - ``freshet_partition.v``
      -
      - the partition's final netlist, scan chains stitched
@@ -97,12 +114,15 @@ at every input) and ``set_load`` (10 fF at every output), which chip-level
 timing replaces with the real drivers and loads.
 
 The top is timed as its sign-off times it, from the top's netlist and SPEF
-and the partition's Liberty at the same corner, one corner a session. A flat analysis with both netlists and both SPEFs (the partition's
-once for each copy) is possible, but then the port budgets count from the
-register nearest the mean of all registers, a partition register, and the
-top's port paths fail (``eq_tdata`` setup -60.6 ps at SS against -6.3 ps in
-sign-off, run checks-final). The package holds no abstract of the top
-itself, so the chip places it from its GDS and times it from its netlist.
+and the partition's Liberty at the same corner, one corner a session. A flat
+analysis with both netlists and both SPEFs (the partition's once for each
+copy) is possible. Its port budgets then count from the register nearest the
+mean of all registers, partitions included, which now lies within a few ps
+of the top's own reference. Flat, one func setup path from ``eq_tready``
+into ``u_output_aligner/g_read[1].u_slice`` misses by 0.6 ps at SS, where
+sign-off gives +11.1 ps, and hold shows the misses of sign-off (run
+checks-clocked). The package holds no abstract of the top itself, so the
+chip places it from its GDS and times it from its netlist.
 
 Pins
 ----
@@ -111,92 +131,83 @@ Partition
 ~~~~~~~~~
 
 Every signal pin is on the south edge, on M5, 0.024 x 0.192 um, on an M5
-track (offset 0.012 um, pitch 0.048 um). In the rebuild, ``core_clk`` sits
-on the track nearest the middle of the edge. The other inputs fill the west
-half and the outputs the east half, each evenly spread in the order of the
-partition port table, lowest bit first, from 2 um inside the corner to 4 um
-short of the middle (2 um in the current runs). The x positions below are
-measured from the partition's west edge.
+track (offset 0.012 um, pitch 0.048 um). ``core_clk`` sits on the track
+nearest the middle of the edge. The other inputs fill the west half and the
+outputs the east half, each spread in the order of the partition port
+table, lowest bit first, from 2 um inside the corner to 4 um short of the
+middle. Inputs are 0.59 um apart on average and outputs 0.78 um. The x
+positions below are pin centres from the partition's west edge, read from
+the committed LEF (run partition-clocked).
 
 .. list-table::
    :header-rows: 1
-   :widths: 39 8 8 36 16
+   :widths: 44 8 8 40
 
    * - pins
      - dir
      - bits
-     - rebuild (script)
-     - current runs
+     - x (um)
    * - ``core_clk``
      - in
      - 1
      - 64.572
-     - 1.980
    * - ``rst_n`` to ``scan_in``, in port order
      - in
      - 100
      - 1.980 to 60.588
-     - 2.604 to 62.604
    * - ``re_hold`` to ``scan_out``, in port order
      - out
      - 76
      - 68.604 to 127.164
-     - 66.588 to 127.164
    * - ``VDD``, ``VSS``
      - inout
      -
      - M6 straps, 5.4 um pitch across the core
-     - the same
-
-The rebuild's positions are computed from the placement script on the
-present outline, and the current ones come from the LEF of the signed-off
-partition (run partition-signoff), in which ``core_clk`` was the first input
-at the west end. Inputs are 0.59 um apart in the rebuild and outputs 0.78 um.
 
 Top
 ~~~
 
 Signal pins on the west and east edges use M4 and M6, and pins on the south
-edge use M5. The supply pins are the M9 straps.
+edge use M5. The clock pins are 0.024 x 0.192 um and the other south pins
+0.024 x 0.084 um. The supply pins are the M9 straps. Positions are pin
+centres from the die's south-west corner, read from the final layout of run
+top-clocked.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 32 24
+   :widths: 34 14 52
 
    * - pins
      - edge and layer
-     - place (script, rebuild)
-     - current run (top-final)
+     - place
    * - ``fft_*``
      - west, M4 and M6
-     - within the spine's height
-     - y 159.66 to 198.16
+     - y 160.62 to 197.29
    * - ``eq_*``
      - east, M4 and M6
-     - within the spine's height
-     - y 164.84 to 187.60
+     - y 166.57 to 190.99
    * - ``core_clk``, ``test_clk``, ``hclk``
      - south, M5
-     - 1.5 um west, 1.5 um east and 4.5 um east of the middle channel's centre: x 276.828, 279.852, 282.828
-     - x 264.204, 263.532, 263.916, placed with the next row
+     - x 276.828, 279.852, 282.828, in the middle channel 1.5 um west, 1.5 um east and 4.5 um east of its centre
    * - ``ahb_*``, ``core_rst_n``, ``scan_mode``, ``scan_enable``, ``scan_divider_enable``, ``scan_in[180]``, ``scan_out[180]``
      - south, M5
-     - the middle channel and 10 um either side
-     - x 263.44 to 293.29
+     - x 263.44 to 293.29, the middle channel and 10 um either side
    * - ``scan_in``, ``scan_out`` of groups 0 and 1
      - south, M5
-     - the west channel and 10 um either side
-     - x 124.24 to 154.19
+     - x 124.24 to 154.19, the west channel and 10 um either side
    * - ``scan_in``, ``scan_out`` of groups 2 and 3
      - south, M5
-     - the east channel and 10 um either side
-     - x 402.51 to 432.49
+     - x 402.54 to 432.49, the east channel and 10 um either side
 
-In the current run the channels lie at x = 134.208 to 144.192, 273.36 to
-283.344 and 412.512 to 422.496 um, the spine at y = 159.57 to 199.26 um, and
-the partitions' west edges at x = 5.04, 144.192, 283.344 and 422.496 um.
-A partition's chains go to the channel beside its stagger group, found
-through the scan output gate, and the spine regions' chains by their index.
+The channels lie at x = 134.208 to 144.192, 273.36 to 283.344 and 412.512
+to 422.496 um, the spine at y = 159.57 to 199.26 um, and the partitions'
+west edges at x = 5.04, 144.192, 283.344 and 422.496 um. A partition's
+chains go to the channel beside its stagger group, found through the scan
+output gate, and the spine regions' chains by their index. Nine outputs did
+not follow that rule in run top-clocked: ``scan_out[64]`` to
+``scan_out[72]``, chains of partition 4 in group 0, lie in the east channel
+at x = 404.94 to 411.28 um, while their ``scan_in`` pins are in the west
+channel.
 
 Supply and bumps
 ----------------
@@ -231,46 +242,47 @@ per rail. The top's share is taken at the partition pins, and the two add.
      - top
      - sum
      - run
-   * - worst rail, workload
-     - 0.15% (1.06 mV)
+   * - worst rail (VDD), workload
+     - 0.148% (1.04 mV)
      -
      -
-     - partition-signoff
+     - partition-clocked
    * - VDD, workload
      -
      - 1.84% (12.9 mV)
      -
-     - top-final
+     - top-clocked
    * - VSS, workload
      -
-     - 1.53% (10.7 mV)
+     - 1.52% (10.7 mV)
      -
-     - top-final
+     - top-clocked
    * - VDD, 1.25 x workload
-     - 0.19% (1.33 mV)
+     - 0.19% (1.30 mV)
      - 1.96% (13.70 mV)
-     - 2.15% (15.03 mV)
-     - checks-final
+     - 2.14% (15.00 mV)
+     - checks-clocked
    * - VSS, 1.25 x workload
-     - 0.18% (1.27 mV)
-     - 1.77% (12.40 mV)
-     - 1.95% (13.67 mV)
-     - checks-final
+     - 0.18% (1.25 mV)
+     - 1.76% (12.30 mV)
+     - 1.94% (13.55 mV)
+     - checks-clocked
    * - VDD, shift (group 1)
-     - 0.16% (1.12 mV)
+     - 0.15% (1.03 mV)
      - 1.50% (10.50 mV)
-     - 1.66% (11.62 mV)
-     - checks-final
+     - 1.65% (11.53 mV)
+     - checks-clocked
    * - VSS, shift (group 1)
-     - 0.16% (1.09 mV)
-     - 1.34% (9.41 mV)
-     - 1.50% (10.50 mV)
-     - checks-final
+     - 0.13% (0.89 mV)
+     - 1.34% (9.40 mV)
+     - 1.47% (10.29 mV)
+     - checks-clocked
 
 The first three rows are sign-off's static analysis. The others are the
 project's ``ir_budget`` check, whose workload load is 1.25 times each cell's
 workload power with 3.0 mW for each ``fakeram_256x128`` and 1.5 mW for each
-``fakeram_256x64``.
+``fakeram_256x64``. Group 1's shift window gives the largest drop on both
+rails.
 
 Power
 -----
@@ -285,24 +297,24 @@ Power
      - run
    * - func, workload, TT
      - partition
-     - 30.6 mW, of it SRAMs 14.1 mW
-     - partition-signoff
+     - 30.7 mW, of it SRAMs 14.1 mW
+     - partition-clocked
    * - func, workload, TT
      - top with eight partitions
-     - 261.4 mW, each partition 30.64 mW
-     - top-final
+     - 258.8 mW, each partition 30.66 mW
+     - top-clocked
    * - func, 1.25 x workload (IR load)
      - top with eight partitions
-     - 282.0 mW
-     - checks-final
+     - 278.4 mW
+     - checks-clocked
    * - shift, one group's 2.5 ns window
      - partition
-     - 25.54 mW shifting, 1.29 mW in another group's window
-     - checks-final
-   * - shift, worst window (group 1)
+     - 25.50 mW shifting, 1.29 mW in another group's window
+     - checks-clocked
+   * - shift, windows of groups 0 to 3
      - top with eight partitions
-     - 60.5 mW
-     - checks-final
+     - 65.4, 60.3, 59.3 and 62.5 mW
+     - checks-clocked
    * - capture, memory BIST, idle
      -
      - not estimated
@@ -387,73 +399,164 @@ which also holds every group clock, and then keeps ``scan_divider_enable`` at
 Clock arrival
 ~~~~~~~~~~~~~
 
-Figures of the current runs, partition before the ``core_clk`` pin move:
+The partition's tree is rooted at its ``core_clk`` pin. At the top,
+``core_clk`` and ``test_clk`` each run through a trunk of two buffer stages from
+the middle channel to a tap under each group's two partition clock pins,
+where the group's clock gate, mux and root sit. Delay chains from the root
+feed the two partition pins and the spine's leaf trees, and the flow sets
+each chain's length from the measured arrivals. The hclk registers take a
+chain of their own from group 1's tap, and the test-control registers one
+from the test_clk trunk.
 
 .. list-table::
    :header-rows: 1
-   :widths: 49 31 8 15
+   :widths: 44 34 8 14
 
    * - point
      - figure
      - corner
      - run
-   * - partition, ``core_clk`` pin to registers (the Liberty views' clock tree path, min to max)
-     - 195.5 to 301.5 ps, 150.9 to 239.6 ps, 124.5 to 204.8 ps
+   * - partition, ``core_clk`` pin to registers, mean (min to max), as the views give it
+     - 193.1 (183.0 to 224.4) ps, 147.3 (139.6 to 174.6) ps, 120.8 (114.6 to 146.1) ps
      - SS, TT, FF
-     - partition-signoff
-   * - partition, latency, skew, clock-pin slew
-     - 240 ps, 39 ps, 34.8 ps
-     - as recorded
-     - partition-signoff
+     - partition-clocked
+   * - partition, the Liberty views' ``min_clock_tree_path`` to ``max_clock_tree_path``, rising edge
+     - 179.1 to 229.0 ps, 136.8 to 178.1 ps, 112.5 to 149.0 ps
+     - SS, TT, FF
+     - partition-clocked
+   * - partition, sign-off's register arrival, skew and clock-pin slew
+     - 215.9 ps, 41.4 ps, 15.7 ps
+     - SS, SS, TT
+     - partition-clocked
+   * - partition, SRAM clock pins, worst slew
+     - 19.8 ps
+     - TT
+     - checks-clocked
    * - top, ``core_clk`` port to the partitions' clock pins
-     - about 500 ps
+     - 330.6 ps at SS, 233.7 ps at FF, TT not recorded
+     - SS, FF
+     - top-clocked
+   * - top, ``core_clk`` port to each of the eight partition clock pins, late rising arrival without derates (read for these notes)
+     - 328.6 to 350.9 ps, 263.4 to 282.6 ps, 229.8 to 247.4 ps, latest at ``u_partition_1`` and ``u_partition_5``
+     - SS, TT, FF
+     - top-clocked
+   * - top, ``core_clk`` port to the top's own registers, mean (sign-off)
+     - 518.5 ps, 409.2 ps, 350.1 ps
+     - SS, TT, FF
+     - top-clocked
+   * - top, registers on port paths, furthest from that mean
+     - 31.7 ps, 25.8 ps, 21.9 ps
+     - SS, TT, FF
+     - top-clocked
+   * - top, core_clk, mean register insertion of groups 0 to 3, partitions included
+     - 529.8, 544.7, 529.6, 521.0 ps
      - SS
-     - top-final
-   * - top, ``core_clk`` port to registers, partitions included
-     - about 800 ps
-     - SS
-     - top-final
-   * - top, func arrivals at the four group muxes
-     - 117 to 220 ps
+     - checks-clocked
+   * - the same
+     - 418.4, 429.4, 417.4, 408.8 ps
+     - TT
+     - checks-clocked
+   * - the same
+     - 357.8, 367.1, 356.2, 348.1 ps
      - FF
-     - top-final
-   * - top, core_clk, mean register insertion of groups 0 to 3, partitions included, and skew
-     - 509, 530, 522, 505 ps; 71.0, 77.7, 107.3, 83.1 ps
+     - checks-clocked
+   * - top, core_clk, skew inside groups 0 to 3, earliest to latest register
+     - 61.4, 48.7, 50.5, 94.8 ps
      - TT
-     - checks-final
+     - checks-clocked
+   * - top, group test clocks in shift and capture, mean insertion of groups 0 to 3
+     - 557.1, 582.2, 546.5, 539.2 ps
+     - SS
+     - checks-clocked
+   * - the same
+     - 439.3, 456.0, 427.8, 420.2 ps
+     - TT
+     - checks-clocked
+   * - the same
+     - 374.2, 386.7, 362.7, 355.3 ps
+     - FF
+     - checks-clocked
    * - top, hclk registers, mean and skew
-     - 571 ps, 6.9 ps
+     - 411.8 ps and 9.0 ps, 315.3 ps and 8.5 ps, 262.8 ps and 8.6 ps
+     - SS, TT, FF
+     - checks-clocked
+   * - top, test_clk registers (``count[0]``, ``count[1]``, ``scan_enable_retimed``), mean and skew
+     - 603.9 ps and 0.2 ps, 465.2 ps and 0.2 ps, 389.0 ps and 0.1 ps
+     - SS, TT, FF
+     - checks-clocked
+   * - top, ``se_sample`` register
+     - 602.1 ps, 462.3 ps, 385.6 ps
+     - SS, TT, FF
+     - checks-clocked
+   * - top, register clock pins, worst slew
+     - 55.4 ps (``u_output_aligner`` entry flops)
      - TT
-     - checks-final
-   * - top, group test clocks, mean insertion of groups 0 to 3
-     - 586, 613, 613, 581 ps
-     - TT
-     - checks-final
-   * - top, test_clk registers, mean and skew
-     - 148 ps, 0.4 ps
-     - TT
-     - checks-final
+     - checks-clocked
 
-Figures of the rebuild, ``core_clk`` at the middle of the partition's edge:
+Sign-off's partition figures are timed with the func constraints, which put
+``BUFx4_ASAP7_75t_R`` on every input, ``core_clk`` included, and the views
+leave that driver out. The figures of the own clock report are flat, with
+both netlists and both levels' parasitics, and the skews and test-clock
+means are the same in shift and capture. The row read for these notes comes
+from the top's sign-off netlist and parasitics with the partition's views,
+timed with OpenSTA and its derates removed. Its ranges hold the run's own
+figures at SS and FF, which are the ones compared with the specification.
+
+Against the specification's clock targets:
 
 .. list-table::
    :header-rows: 1
-   :widths: 76 24
+   :widths: 42 12 12 22 12
 
-   * - point
-     - figure
-   * - partition, ``core_clk`` pin to registers, SS, TT, FF
-     - not yet recorded
-   * - top, ``core_clk`` port to the partitions' clock pins
-     - not yet recorded
-   * - top, mean register insertion and skew by group
-     - not yet recorded
-   * - top, test clocks and test_clk registers
-     - not yet recorded
+   * - target
+     - corner
+     - limit
+     - measured
+     - run
+   * - core_clk at the partition clock pins, after the port
+     - SS
+     - 250 ps
+     - 330.6 ps, missed
+     - top-clocked
+   * - mean register arrival, partitions included
+     - SS
+     - 600 ps
+     - 530.6 ps
+     - checks-clocked
+   * - registers on port paths, from that mean
+     - SS and FF
+     - 20 ps
+     - 31.7 ps and 21.9 ps from the top's own register mean, missed
+     - top-clocked
+   * - skew inside a group
+     - TT
+     - 40 ps
+     - 48.7 to 94.8 ps, missed
+     - checks-clocked
+   * - group means in capture, from each other
+     - SS and FF
+     - 20 ps
+     - 43.0 ps and 31.4 ps, missed
+     - checks-clocked
+   * - slew at every clock pin
+     - TT
+     - 60 ps
+     - 55.4 ps at the register clock pins, buffer inputs not judged
+     - checks-clocked
 
-The top's port budgets count from its registers, so a chip that times the
-block from its ``core_clk`` port sees their insertion (about 0.8 ns at SS in
-run top-final) ahead of every budget below.
+Inside the clock networks, where neither sign-off nor the own clock check
+judges slew, buffer inputs reach 215.3 ps at TT at the test_clk trunk's
+centre buffer and 203.6 ps at the first repeater on ``core_clk``. Both are
+driven from their pins over the middle channel by the constraints'
+``BUFx4_ASAP7_75t_R``, so the chip's own driver on those pins sets them.
+Further in, the first stages of two spine chains see 169.1 ps and
+111.0 ps, and the west quarter buffer of the core_clk trunk 116.2 ps
+(checks-clocked).
+
+The top's port budgets count from its own registers, so a chip that times
+the block from its ``core_clk`` port sees their insertion, about 0.52 ns at
+SS (518.5 ps at SS, 409.2 ps at TT and 350.1 ps at FF, run top-clocked),
+ahead of every budget below.
 
 Port budgets
 ------------
@@ -625,7 +728,7 @@ send the compaction command, compact 16 steps and return the signatures.
      - source
    * - ``BIST_CYCLES``
      - 5,148
-     - bench run ``bist`` on the RTL, and both netlists of both levels in run checks-final
+     - bench run ``bist`` on the RTL, and both final netlists of both levels in run checks-clocked
    * - ``SIGNATURE0`` to ``SIGNATURE7``
      - 0x65730B7F each
      - the reference model, good memories
@@ -633,7 +736,7 @@ send the compaction command, compact 16 steps and return the signatures.
      - 5.15 us
      - from ``BIST_CYCLES``
 
-In run checks-final all eight signatures matched on the netlists, and the
+In run checks-clocked all eight signatures matched on the netlists, and the
 two fault runs (an address bit of partition 0's ``grid0`` stuck at 0, and
 every output of partition 5's ``cov1`` stuck at 0) changed only the faulty
 partition's signature. The power drawn during a run was not estimated.
@@ -673,7 +776,11 @@ Design
   slot, and a ``SLOT`` write just before a slot start is skipped. The cycle
   windows are in Interfaces of FRESHET-CE, section Where requests meet.
   Software writes these registers while the stream is stopped or well
-  inside a slot (design review, row P8).
+  inside a slot (design review, row P8). The bench run ``slot_start_write``
+  fails for this reason: a DMRS write 7 to 10 cycles ahead of a slot's first
+  beat mixes two configurations in that slot, where the specification has a
+  slot processed with one. It is a listed miss and is kept out of the
+  sign-off benches.
 * One ``est_hold`` serves all eight streams. The partitions run in
   lockstep from one beat stream, so this holds as long as they stay
   identical (design review, row P9).
@@ -687,32 +794,44 @@ Design
 * The SRAMs' SS and FF timing is the typical view derated (SRAM models,
   above).
 
-Implementation (runs top-final and checks-final)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Implementation (runs top-clocked and checks-clocked)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Func setup misses by 6.3 ps at 32 ``eq_tdata`` outputs (SS), and func
-  hold by 42.6 ps (SS), 40.6 ps (TT) and 38.8 ps (FF), all from
-  ``eq_tready`` into the read-pointer copies and valid flags. The top's
-  clock tree (about 800 ps at SS) is too long for the 0.65 ns budget with
-  5% derates. In chip-level timing these misses shrink by any delay that
-  the chip adds beyond the 0 ns minimum that the constraints assume.
-* Shift and capture hold miss by up to 67.3 ps (SS) from ``ahb_hresetn``
-  and ``ahb_haddr`` into the AHB-Lite slave, and by 31.5 ps (FF) from
-  ``eq_tready``. The hold ECO on the routed top did not converge, and
-  ``make top`` leaves it out.
-* test_clk drives the three counter flops and five clock gates of the test
-  control with no buffer (475 ps slew at TT in shift and capture), and 15
-  ``re_fanout`` flops see 71.6 ps of clock slew at TT in func.
-* The 258 scan ports have no buffer, and the first flops of spine chains see
-  input slews up to 0.95 ns (limit 0.32 ns). The routed repair ECO that
-  buffers them was stopped for time and is not part of ``make top``.
-* Sign-off's n-well check reports 3,320 untapped n-wells at the top, about
-  as many as lie inside the partitions, whose own run finds all tapped. The
-  project's ``make check-well-taps`` finds all 3,590 tapped. It stays open
-  as a 'tool:' row of the pending list.
-* The project's clock-slew check fails at 16 SRAM clock pins (``u_grid0``
-  and ``u_grid1`` of every partition, 99.5 ps and 84.7 ps at TT against
-  60 ps, which sign-off does not judge), at 17 top pins and at the test_clk
-  pins. Flat timing fails at the top's port paths, as given under Views.
-* ``make signoff`` has not run end to end in one go. Its steps were run one
-  at a time for the records.
+* Hold misses at FF on 61 func endpoints down to -15.5 ps, 68 in capture
+  (-8.2 ps) and 2 in shift (-3.1 ps), and at TT on one port path by 1.3 ps
+  (``fft_tdata[28]`` into ``u_fft_ingress/input_beat[28]``). Most are
+  ``u_fft_ingress`` head registers into ``re_fanout`` beat stages placed in
+  spine region 0 on another group's chain. The chains and the hold repair
+  before routing work on the placement's parasitics, and the routed
+  arrivals of the two groups' chains differ from them. A routed hold ECO
+  (150 delay cells, none moved) was stopped because its detailed route
+  rerouted every net and reached 839,402 markers at half its first pass,
+  and ``make top`` ends without it. In chip-level timing the TT port path's
+  miss shrinks by any delay that the chip adds beyond the 0 ns minimum that
+  the constraints assume.
+* The scan-port buffers see input slews above the 0.32 ns limit at 176 pins
+  at SS (152 at TT, 124 at FF), worst 0.52 ns at SS at ``scan_in[84]``'s
+  buffer and at the ``scan_mode`` buffer. Each buffer stands where its
+  channel meets the spine, 160 um from its pin, because the channels and
+  the margin hold no rows, and the channel wire on the port's driver gives
+  the slew. Rows at the south end of the channels would take the buffers
+  to their pins.
+* The layout misses four of the specification's clock targets (Clock
+  arrival, above): core_clk reaches the partition clock pins 330.6 ps after
+  the port at SS against 250 ps, the registers on port paths lie up to
+  31.7 ps from the mean at SS against 20 ps, skew inside a group is up to
+  94.8 ps at TT against 40 ps (group 3, from the output aligner's 131 gated
+  branches, which the tree builder does not balance against each other),
+  and the capture means of the four groups lie 43.0 ps apart at SS against
+  20 ps. Group 1 is the latest in every mode, at its partition clock pins
+  as well. The cause was not analysed.
+* Slew inside the top's clock networks is judged by no check, and buffer
+  inputs there reach 215.3 ps at TT (Clock arrival, above).
+* Flat timing fails on the same hold misses and on one func setup path at
+  -0.6 ps at SS, where the top's own sign-off has +11.1 ps.
+* ``scan_out[64]`` to ``scan_out[72]`` lie in the east channel, away from
+  their group's channel and 280 um from their ``scan_in`` pins. Their
+  output paths meet the shift and capture constraints. The cause was not
+  analysed.
+* ``make signoff`` has not yet run end to end from a clean checkout. The
+  records of these runs come from its steps run one at a time.
