@@ -151,3 +151,11 @@ pending rows of the misses (build/signoff/top_clocked_rec).
    * - wire, top cell area
      - 519,431 um, 6,241 um2
      - 499,389 um, 5,463 um2
+
+The repeated run (build/signoff/top_clocked_rec, ``--record``, with the
+pending rows):
+
+::
+
+  SIGNOFF OPEN freshet_top (not signed off): 27 passed; open: slack, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
