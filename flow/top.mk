@@ -22,6 +22,7 @@ top:
 	$(MAKE) top-place
 	$(MAKE) top-cts
 	$(MAKE) top-route
+	$(MAKE) top-eco
 	$(MAKE) top-finish
 
 top-synth:
@@ -40,9 +41,15 @@ top-place:
 TOP_HOLD = ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_STEP_FAST=11 ECO_STEP_SLOW=30 ECO_MAX_CELLS=300
 TOP_HOLD_NEEDS = $(TOP_RESULTS)/hold_shift.needs $(TOP_RESULTS)/hold_capture.needs
 
+# Paths from an input port get 35 ps more. With the south-edge port nets
+# judged on M7 (flow/top/hold_needs.tcl), the scan_in[176] hold path read
+# -8.7 ps on the placed database of run top-guided, -27.2 ps in OpenROAD on
+# sign-off's extraction of the routed one and -34.3 ps in sign-off: 25.6 ps
+# in all. 35 ps keeps that path about 8 ps clear of the routed ECO stage's port
+# margin below.
 top-cts:
 	$(TOP_ORFS) cts
-	$(MAKE) top-hold ECO_SOURCE=4_cts ECO_STEP=4_4
+	$(MAKE) top-hold ECO_SOURCE=4_cts ECO_STEP=4_4 ECO_PORT_MARGIN=35
 
 # hold repair across the modes, on ECO_SOURCE in place
 top-hold:
@@ -55,16 +62,15 @@ top-hold:
 
 # the last hold misses of all three modes on the routed database, read
 # through a SPEF for each corner: delay cells below a 3 ps hold margin, 18 ps
-# on paths from an input port (more than 300 cells stop the step). Only new
-# cells move, and every signal net is then routed again from its guides,
-# since the detailed router had kept the old wires beside the new ones
-# (839,402 markers at half its first pass on the clocked top). make top
-# leaves the stage out: run once with design repair of slew as well
-# (variant m7eco of run top-guided), it fixed the test-mode hold misses but
-# its repair, on wire-load estimates for its new nets, left setup at
-# -72.6 ps and 75 slew misses up to 0.65 ns, and two hold paths missed by
-# 24.2 ps after the reroute. The repair is withdrawn; the stage in this form
-# has not been run.
+# on paths from an input port (more than 300 cells stop the step, and with
+# none the database stays as routed). Only new cells move, and every signal
+# net is then routed again from its guides, since the detailed router had
+# kept the old wires beside the new ones (839,402 markers at half its first
+# pass on the clocked top). The stage repairs hold alone: run once with
+# design repair of slew as well (variant m7eco of run top-guided), its
+# repair, on wire-load estimates for its new nets, left setup at -72.6 ps
+# and 75 slew misses up to 0.65 ns, so slew is closed before routing
+# (SLEW_MARGIN in flow/top/config.mk).
 top-eco:
 	$(MAKE) top-hold ECO_SOURCE=5_route ECO_STEP=5_4 HOLD_SLACK_MARGIN=3 ECO_PORT_MARGIN=15
 

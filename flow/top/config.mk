@@ -98,6 +98,10 @@ export TOP_CLOCK_REPEAT = 60
 # At 20 ps the func repair took 8,450 buffers for the same worst hold as
 # 632 at 10. The constraints already carry 10 ps of hold uncertainty.
 export HOLD_SLACK_MARGIN = 10
+# Design repair before routing aims 30% under the slew limit: on run
+# top-guided the global route's estimate read the 40 worst pins of sign-off
+# (0.347 to 0.398 ns at SS) at 0.270 to 0.318 ns, up to 1.40 times less.
+export SLEW_MARGIN = 30
 
 # routing
 export MIN_ROUTING_LAYER = M2
