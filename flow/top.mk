@@ -72,7 +72,7 @@ top-hold:
 # and 75 slew misses up to 0.65 ns, so slew is closed before routing
 # (SLEW_MARGIN in flow/top/config.mk).
 top-eco:
-	$(MAKE) top-hold ECO_SOURCE=5_route ECO_STEP=5_4 HOLD_SLACK_MARGIN=3 ECO_PORT_MARGIN=15
+	$(MAKE) top-hold ECO_SOURCE=5_route ECO_STEP=5_4 HOLD_SLACK_MARGIN=3 ECO_PORT_MARGIN=15 ECO_SETUP_MARGIN=5
 
 top-route:
 	$(TOP_ORFS) route

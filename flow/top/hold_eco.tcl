@@ -19,6 +19,47 @@ report_worst_slack -min -digits 1
 
 set block [ord::get_db_block]
 set margin $::env(HOLD_SLACK_MARGIN)
+
+# places and masters before any edit: legalisation moves only new and
+# resized cells
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+source [file join [file dirname [info script]] legalize.tcl]
+set masters [cell_masters]
+
+# routed database: fillers out and the router told of the edits
+if {$routed} {
+  remove_fillers
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+}
+
+# The last setup misses of func at SS on the routed database, by sizing
+# and threshold swaps alone: a resized cell keeps its nets, so their
+# extracted parasitics stay valid, where a new buffer's net would be timed
+# on wire-load estimates (EST-0027; the slew repair of variant m7eco of run
+# top-guided). ECO_SETUP_MARGIN is the margin above zero at the flow's
+# extraction. Hold, judged after it, takes the resized cells into account.
+if {$routed && [info exists ::env(ECO_SETUP_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  puts "hold_eco: $resized cells resized for setup"
+  if {$resized > $::env(ECO_MAX_CELLS)} {
+    error "hold_eco: $resized resized cells exceed the routed ECO's limit of $::env(ECO_MAX_CELLS)"
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 set delay_cell [[ord::get_db] findMaster $::env(ECO_DELAY_CELL)]
 
 # A delay cell adds about ECO_STEP_FAST ps at the fast corner and at most
@@ -101,25 +142,11 @@ set cells [tcl::mathop::+ 0 {*}[dict values $chains]]
 if {$routed && $cells > $::env(ECO_MAX_CELLS)} {
   error "hold_eco: $cells delay cells exceed the routed ECO's limit of $::env(ECO_MAX_CELLS)"
 }
-if {$routed && $cells == 0} {
-  puts "hold_eco: nothing to repair, database unchanged"
-  write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb
+if {$routed && $cells == 0 && (![info exists resized] || $resized == 0)} {
+  puts "hold_eco: nothing to repair, database left as routed"
   exit
 }
 
-# routed database: fillers out and the router told of the edits
-if {$routed} {
-  remove_fillers
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  global_route -start_incremental
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-}
-source [file join [file dirname [info script]] legalize.tcl]
-set masters [cell_masters]
 
 # chains of delay cells at each pin, named by the stage that they join
 set touched {}
