@@ -51,28 +51,34 @@ top-cts:
 	$(TOP_ORFS) cts
 	$(MAKE) top-hold ECO_SOURCE=4_cts ECO_STEP=4_4 ECO_PORT_MARGIN=35
 
-# hold repair across the modes, on ECO_SOURCE in place
+# hold repair across the modes, from ECO_SOURCE into ECO_TARGET (in place
+# unless given)
+ECO_TARGET ?= $(ECO_SOURCE)
 top-hold:
 	for mode in shift capture; do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/hold_needs.tcl RUN_LOG_NAME_STEM=$(ECO_STEP)_hold_needs_$$mode \
 			CORNERS=fast ECO_SOURCE=$(ECO_SOURCE) ECO_MODE=$$mode ECO_NEEDS=$(TOP_RESULTS)/hold_$$mode.needs || exit 1; \
 	done
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/hold_eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEP)_hold_eco \
-		ECO_SOURCE=$(ECO_SOURCE) ECO_TARGET=$(ECO_SOURCE) ECO_NEEDS="$(TOP_HOLD_NEEDS)" $(TOP_HOLD)
+		ECO_SOURCE=$(ECO_SOURCE) ECO_TARGET=$(ECO_TARGET) ECO_NEEDS="$(TOP_HOLD_NEEDS)" $(TOP_HOLD)
 
-# the last hold misses of all three modes on the routed database, read
-# through a SPEF for each corner: delay cells below a 3 ps hold margin, 18 ps
-# on paths from an input port (more than 300 cells stop the step, and with
-# none the database stays as routed). Only new cells move, and every signal
-# net is then routed again from its guides, since the detailed router had
-# kept the old wires beside the new ones (839,402 markers at half its first
-# pass on the clocked top). The stage repairs hold alone: run once with
-# design repair of slew as well (variant m7eco of run top-guided), its
-# repair, on wire-load estimates for its new nets, left setup at -72.6 ps
-# and 75 slew misses up to 0.65 ns, so slew is closed before routing
-# (SLEW_MARGIN in flow/top/config.mk).
+# The last misses on the routed database (the router's 5_3_fillcell.odb,
+# so that the stage can run again), read through a SPEF for each corner and
+# written to 5_route.odb for finish: func setup by sizing and threshold
+# swaps with 5 ps of margin, slew at cell pins by sizing 10% under the
+# kit's 320 ps, then hold by delay cells below a 3 ps margin, 18 ps on paths
+# from an input port (more than 300 cells stop the step, and with no edit
+# the database stays as routed). Only new and resized cells move, and every
+# signal net is then routed again from its guides, since the detailed
+# router keeps the old wires beside the new ones (839,402 markers at half
+# its first pass on the clocked top, 971,370 with 47 cells on a copy of the
+# top-guided database). No buffer is added for slew: run once with design
+# repair (variant m7eco of run top-guided), its new nets were timed on
+# wire-load estimates (EST-0027), and setup ended at -72.6 ps with 75 slew
+# misses up to 0.65 ns.
 top-eco:
-	$(MAKE) top-hold ECO_SOURCE=5_route ECO_STEP=5_4 HOLD_SLACK_MARGIN=3 ECO_PORT_MARGIN=15 ECO_SETUP_MARGIN=5
+	$(MAKE) top-hold ECO_SOURCE=5_3_fillcell ECO_TARGET=5_route ECO_STEP=5_4 HOLD_SLACK_MARGIN=3 ECO_PORT_MARGIN=15 ECO_SETUP_MARGIN=5 \
+		ECO_SLEW_MARGIN=10 ECO_SLEW_LIMIT=320
 
 top-route:
 	$(TOP_ORFS) route

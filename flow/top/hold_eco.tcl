@@ -46,6 +46,21 @@ if {$routed} {
 if {$routed && [info exists ::env(ECO_SETUP_MARGIN)]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  # Slew at cell pins by sizing alone as well, ECO_SLEW_MARGIN percent
+  # under the kit's limit, the routed nets extracted again after each pass:
+  # on the closure top, four inverters driving 240 um into partition 6 had
+  # 0.330 to 0.381 ns at SS after routing.
+  if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+    source [file join [file dirname [info script]] slew_sizing.tcl]
+    set slew_resized 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+      set count [slew_sizing $::env(ECO_SLEW_MARGIN)]
+      incr slew_resized $count
+      if {$count == 0} break
+      routed_parasitics $::env(RESULTS_DIR)/$::env(ECO_TARGET)_eco.spef
+    }
+    puts "hold_eco: $slew_resized resizing steps for slew"
+  }
   set resized 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -53,7 +68,7 @@ if {$routed && [info exists ::env(ECO_SETUP_MARGIN)]} {
       incr resized
     }
   }
-  puts "hold_eco: $resized cells resized for setup"
+  puts "hold_eco: $resized cells resized for setup and slew"
   if {$resized > $::env(ECO_MAX_CELLS)} {
     error "hold_eco: $resized resized cells exceed the routed ECO's limit of $::env(ECO_MAX_CELLS)"
   }
@@ -143,7 +158,10 @@ if {$routed && $cells > $::env(ECO_MAX_CELLS)} {
   error "hold_eco: $cells delay cells exceed the routed ECO's limit of $::env(ECO_MAX_CELLS)"
 }
 if {$routed && $cells == 0 && (![info exists resized] || $resized == 0)} {
-  puts "hold_eco: nothing to repair, database left as routed"
+  puts "hold_eco: nothing to repair, the routed database copied unchanged"
+  if {$::env(ECO_TARGET) ne $::env(ECO_SOURCE)} {
+    file copy -force $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb
+  }
   exit
 }
 
@@ -229,10 +247,17 @@ if {$routed} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+  # The database is written before extraction, which drops the router's
+  # patches: written after it, the closure top lost every minimum-area
+  # patch (25,870 Min_Area markers on M2 and 8 wires missing from the GDS
+  # in sign-off, run top-closure).
+  write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb
   routed_parasitics $::env(RESULTS_DIR)/$::env(ECO_TARGET)_eco.spef
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 } else {
   estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb
