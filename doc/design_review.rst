@@ -8,7 +8,9 @@ Rows R1 to R10 come from the first review of the plan and rows S1 to S4 from
 a second review. Rows P1 to P9 were found while the specification was
 written. Rows C1 to C10 come from reading the scripts, constraints and
 records of the first routed top and partition (runs top-final,
-partition-signoff and checks-final) before closure.
+partition-signoff and checks-final) before closure, and rows C11 to C14
+from comparing the flow's estimates with sign-off on the layout of run
+top-guided.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +325,45 @@ partition-signoff and checks-final) before closure.
      - medium
      - Run from a clean checkout with build/ empty.
      - Run make-signoff.
+   * - C11
+     - Slew over 0.32 ns at 169 pins of ordinary nets at SS after routing
+       (worst 0.398 ns), on nets that design repair at global route had
+       left just under the limit: the global route's estimate read the 40
+       worst of them 1.12 to 1.40 times lower than sign-off's extraction.
+     - medium
+     - Design repair before routing aims 30% under the limit
+       (``SLEW_MARGIN``); slew is not repaired on the routed database,
+       where new buffers' nets are timed on wire-load estimates.
+     - Run top-closure.
+   * - C12
+     - The test modes' hold is repaired on the placed database, where a
+       south-edge port net is estimated on the platform's signal layer
+       while port_guides.tcl routes it on M7: every scan_in hold path read
+       56 to 125 ps slower than on the routed net, and scan_in[176] missed
+       by 34.3 ps at FF.
+     - high
+     - Paths from the south-edge inputs are judged in a second pass with
+       every signal net on M7, with 35 ps more margin for the rest of the
+       difference (flow/top.mk).
+     - Run top-closure.
+   * - C13
+     - After detailed routing, three func paths into
+       ``g_carrier[0].u_crs_gold`` missed setup at SS by up to 14.8 ps on
+       the flow's extraction, through buffers that design repair had
+       added.
+     - medium
+     - The routed ECO stage repairs setup by sizing and threshold swaps
+       alone, which keep every net and its extraction, before it places
+       its hold cells.
+     - Run top-closure (two threshold swaps, setup -14.8 to +7.5 ps on
+       the flow's extraction).
+   * - C14
+     - The routed ECO stage extracted parasitics before writing its
+       database, and extraction drops the detailed router's patches: a
+       route with 0 violations reached sign-off with 25,870 Min_Area
+       markers on M2, 30,316 V1 enclosures and 8 wires missing from the
+       GDS.
+     - high
+     - The stage writes the database before it extracts, and reads the
+       router's ``5_3_fillcell`` database, so that it can run again.
+     - Run top-closure (sign-off of the first ECO, and the stage again).

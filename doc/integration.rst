@@ -19,10 +19,13 @@ under each stagger group's two partitions.
 
 The partition is signed off. Its whole sign-off run gives SIGNOFF PASS with
 29 checks (run partition-clocked). The top is not. The whole sign-off run
-of its present layout (run top-guided) gives SIGNOFF OPEN with 27 checks passed (slack and electrical open, on the pending rows). Hold of one
-scan input path in shift and capture and slew at 169 pins of ordinary nets
-stay open on the pending list. The open items are listed under Known
-weaknesses.
+of its layout of run top-guided, the last with clean routing, DRC and LVS,
+gives SIGNOFF OPEN with 27 checks passed (slack and electrical open). The
+layout of run top-closure meets timing in every mode at every corner and
+leaves 4 slew pins at SS, but its routed ECO stage dropped the router's
+patches, so its sign-off failed routing, DRC and LVS; the stage is mended
+and has not yet been run to the end again. The open items are listed
+under Known weaknesses.
 
 Every measured figure below names its run: partition-clocked and
 top-guided for the layouts and their sign-off, top-clocked for the earlier
@@ -799,24 +802,26 @@ Design
 * The SRAMs' SS and FF timing is the typical view derated (SRAM models,
   above).
 
-Implementation (runs top-guided, top-clocked and checks-clocked)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Implementation (runs top-closure, top-guided, top-clocked and checks-clocked)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top layout of this hand-off is that of run top-guided. The clock
-arrival, skew and flat-timing figures of this document were measured on the
-layout of run top-clocked, which has the same distribution without the
-repeaters; the own checks were not repeated on the top-guided layout.
+The top layout of this hand-off is that of run top-guided, the last whose
+routing, DRC and LVS pass. The clock arrival and skew figures of this
+document were measured on the layout of run top-clocked, which has the
+same distribution without the repeaters, unless they name another run.
 
-* Hold in shift and capture: ``scan_in[176]`` into
-  ``u_output_aligner/aligned_beat[145]`` SI misses by 27.8 ps (SS) to
-  34.3 ps (FF), and seven capture paths by at most 2.2 ps at FF. The port
-  net runs straight up M7 and is faster than the placement's estimate on
-  which the test modes' hold is repaired before routing. On the tester the
-  scan input's own board delay adds to this path. Func hold passes at
-  every corner.
-* Slew over the 0.32 ns limit at 169 pins of ordinary nets at SS (45 at
-  TT, 52 at FF), worst 0.398 ns at ``u_bist_controller/_1994_/A1``. The
-  scan-port buffers, 0.52 ns in run top-clocked, are within the limit.
+* Run top-guided: hold in shift and capture misses by up to 34.3 ps at FF
+  on ``scan_in[176]`` into ``u_output_aligner/aligned_beat[145]`` SI, and
+  seven capture paths by at most 2.2 ps; slew is over 0.32 ns at 169 pins
+  of ordinary nets at SS (worst 0.398 ns). Run top-closure closes both:
+  setup +12.5 ps at SS, hold +1.4 ps (func) and +1.5 ps (test modes) at
+  FF, 4 slew pins at SS (worst 0.381 ns at
+  ``u_re_fanout/g_lane[6].u_beat/_068_/Y``, four inverters driving about
+  240 um into partition 6), and flat timing passes. Its routing, DRC and
+  LVS fail on the router's patches, which its routed ECO stage dropped by
+  extracting parasitics before writing the database.
+* On the tester, a scan input's own board delay adds to the hold of its
+  path.
 * The layout of run top-clocked missed four of the specification's clock
   targets (Clock arrival, above): core_clk reaches the partition clock pins
   330.6 ps after the port at SS against 250 ps, the registers on port paths
@@ -829,8 +834,9 @@ repeaters; the own checks were not repeated on the top-guided layout.
 * Slew inside the top's clock networks is judged by no check, and buffer
   inputs there reached 215.3 ps at TT in run top-clocked (Clock arrival,
   above).
-* Flat timing failed on the layout of run top-clocked on its hold misses
-  and on one func setup path at -0.6 ps at SS; it was not run on the
-  top-guided layout.
+* Flat timing failed on the layouts of runs top-clocked and top-guided on
+  their hold misses, and passes on the layout of run top-closure.
 * ``make signoff`` ran end to end once from a clean checkout, on the flow
-  before run top-guided (runs/make-signoff).
+  before run top-guided (runs/make-signoff); a second run, at commit
+  dd5e557, gave the partition's PASS again and was stopped in the top's
+  detailed route.

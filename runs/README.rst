@@ -153,3 +153,21 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 0
      - 0
      - n/a
+   * - `top-closure <top-closure.rst>`_ (closure)
+     - top
+     - GDS and a whole sign-off run (FAIL, 24 passed: routing, DRC and LVS on patches that the ECO stage's extraction dropped; 4 slew pins)
+     - +12.5 (sign-off, SS)
+     - 0
+     - +1.4 (func, FF), +1.5 (test modes, FF)
+     - 0
+     - 0 in the router; 32,883 in sign-off (lost patches)
+     - 165,347 with partitions
+   * - `make-signoff <make-signoff.rst>`_ (second)
+     - both
+     - ``make signoff`` from a clean checkout of dd5e557, stopped in the top's detailed route (partition PASS)
+     - +61.8 (partition)
+     - 0
+     - +3.1 (partition, FF)
+     - 0
+     - 0
+     - as partition-clocked

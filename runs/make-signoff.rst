@@ -35,3 +35,16 @@ checks.
 
 The run was made before the flow changes of run top-guided. ``make
 signoff`` has not run on the flow that builds the top-guided database.
+
+Second run, commit dd5e557
+--------------------------
+
+``make signoff`` was started again from a fresh clone of commit dd5e557
+with build/ empty, beside the run top-closure (22:37:59 UTC). The
+partition's flow took 32 minutes, and its ``signoff run`` gave SIGNOFF
+PASS, 29 checks passed, with ``rebuilt`` 4 of 4 (the rebuilt LEF and
+Liberty equal the committed views/), 52 minutes after the start. The run
+was stopped during the top's detailed route, once run top-closure had
+shown a setup miss after routing that the ECO stage of that commit did
+not repair; the top's part of ``make signoff`` has not run on the present
+flow.
