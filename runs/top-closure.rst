@@ -190,5 +190,14 @@ The stage again
 The ECO stage of commit e6a3a7a was started again on this variant's
 routed database (``make top-eco FLOW_VARIANT=closure``). It read the same
 needs, made the same two threshold swaps, sized 12 drivers for slew (13
-steps) and placed the same 38 delay cells, moving one cell. Its detailed route of every signal net was running when
-this record was written.
+steps) and placed the same 38 delay cells, moving one cell. Its detailed route of every signal net ended with 0
+violations (setup +4.6 ps, hold +0.7 ps on the flow's extraction), and
+finish wrote the GDS. A partial sign-off of that layout (``--only
+slack,electrical,routing,lvs,clocks,parasitics``,
+build/signoff/top_closure_eco2, 7 min): slack 45 of 45 (setup +12.5 ps at
+SS, hold +0.7 ps func and +2.2 ps test modes at FF), clocks 45 of 45,
+parasitics passed; routing, LVS and electrical failed only on the pending
+rows of the first ECO, under which nothing now fails (no slew pin over the
+limit, no routing marker, no wire missing from the GDS). The rows are
+removed. DRC and the other checks have not run on this layout, and the own
+checks above were run on the first ECO's layout.
