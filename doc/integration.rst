@@ -23,8 +23,10 @@ of its layout of run top-guided, the last with clean routing, DRC and LVS,
 gives SIGNOFF OPEN with 27 checks passed (slack and electrical open). The
 layout of run top-closure meets timing in every mode at every corner and
 leaves 4 slew pins at SS, but its routed ECO stage dropped the router's
-patches, so its sign-off failed routing, DRC and LVS; the stage is mended
-and has not yet been run to the end again. The open items are listed
+patches, so its sign-off failed routing, DRC and LVS. The mended stage,
+run again on the same routed database, gave a layout whose partial
+sign-off passes slack, clocks, slew, routing and LVS; DRC and the other
+checks have not yet run on it. The open items are listed
 under Known weaknesses.
 
 Every measured figure below names its run: partition-clocked and
