@@ -17,17 +17,13 @@ of its own. The top carries the clock distribution of the specification
 (section Clock distribution), with a trunk from the middle channel to a tap
 under each stagger group's two partitions.
 
-The partition is signed off. Its whole sign-off run gives SIGNOFF PASS with
-29 checks (run partition-clocked). The top is not. The whole sign-off run
-of its layout of run top-guided, the last with clean routing, DRC and LVS,
-gives SIGNOFF OPEN with 27 checks passed (slack and electrical open). The
-layout of run top-closure meets timing in every mode at every corner and
-leaves 4 slew pins at SS, but its routed ECO stage dropped the router's
-patches, so its sign-off failed routing, DRC and LVS. The mended stage,
-run again on the same routed database, gave a layout whose partial
-sign-off passes slack, clocks, slew, routing and LVS; DRC and the other
-checks have not yet run on it. The open items are listed
-under Known weaknesses.
+Both levels give SIGNOFF PASS in a whole sign-off run: the partition
+with 29 checks (run partition-clocked) and the top with 29 checks on the
+layout of run top-closure, whose routed ECO stage ran a second time with
+the stage of the present flow (timing met in every mode at every corner,
+no slew pin over the limit, clean routing, DRC and LVS). Every own check
+passes on that layout. Release 1.0 waits on one ``make signoff`` from a
+clean checkout. The open items are listed under Known weaknesses.
 
 Every measured figure below names its run: partition-clocked and
 top-guided for the layouts and their sign-off, top-clocked for the earlier
@@ -807,21 +803,21 @@ Design
 Implementation (runs top-closure, top-guided, top-clocked and checks-clocked)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top layout of this hand-off is that of run top-guided, the last whose
-routing, DRC and LVS pass. The clock arrival and skew figures of this
-document were measured on the layout of run top-clocked, which has the
-same distribution without the repeaters, unless they name another run.
+The top layout of this hand-off is that of run top-closure after the
+second run of its routed ECO stage, whose whole sign-off run gives SIGNOFF
+PASS. The clock arrival and skew figures of this document were measured
+on the layout of run top-clocked, which has the same distribution without
+the repeaters, unless they name another run.
 
-* Run top-guided: hold in shift and capture misses by up to 34.3 ps at FF
+* Run top-guided missed hold in shift and capture by up to 34.3 ps at FF
   on ``scan_in[176]`` into ``u_output_aligner/aligned_beat[145]`` SI, and
-  seven capture paths by at most 2.2 ps; slew is over 0.32 ns at 169 pins
-  of ordinary nets at SS (worst 0.398 ns). Run top-closure closes both:
-  setup +12.5 ps at SS, hold +1.4 ps (func) and +1.5 ps (test modes) at
-  FF, 4 slew pins at SS (worst 0.381 ns at
-  ``u_re_fanout/g_lane[6].u_beat/_068_/Y``, four inverters driving about
-  240 um into partition 6), and flat timing passes. Its routing, DRC and
-  LVS fail on the router's patches, which its routed ECO stage dropped by
-  extracting parasitics before writing the database.
+  slew at 169 pins of ordinary nets at SS (worst 0.398 ns). Run top-closure
+  closes both: setup +12.5 ps at SS, hold +0.7 ps (func) and +2.2 ps (test
+  modes) at FF, no slew pin over the limit (worst 0.283 ns at
+  ``u_re_fanout/g_lane[6].u_beat/_070_/Y``, after the stage sized the
+  four inverters that drive about 240 um into partition 6), and flat timing
+  passes. The margins are small: 0.7 ps of func hold at FF and 12.5 ps of
+  setup at SS.
 * On the tester, a scan input's own board delay adds to the hold of its
   path.
 * The layout of run top-clocked missed four of the specification's clock
@@ -832,12 +828,18 @@ same distribution without the repeaters, unless they name another run.
   131 gated branches, which the tree builder does not balance against each
   other), and the capture means of the four groups lie 43.0 ps apart at SS
   against 20 ps. The repeaters of run top-guided raise the balanced target
-  at the partition pins to 594.6 ps at SS on placement parasitics.
+  at the partition pins to 594.6 ps at SS on placement parasitics. On the
+  layout of run top-closure three are still missed: skew inside group 3 is
+  107.2 ps at TT, the capture means lie 24.0 ps apart at SS (14.7 ps at
+  FF), by clock_report, and port-path registers lie up to 45.2 ps from the
+  mean at SS (27.8 ps at FF), by sign-off's clocks check against its own
+  50 ps. The partition-pin arrival was not measured on that layout.
 * Slew inside the top's clock networks is judged by no check, and buffer
   inputs there reached 215.3 ps at TT in run top-clocked (Clock arrival,
   above).
 * Flat timing failed on the layouts of runs top-clocked and top-guided on
-  their hold misses, and passes on the layout of run top-closure.
+  their hold misses, and passes on the layout of run top-closure (func
+  setup +12.5 ps at SS, hold +0.7 ps at FF).
 * ``make signoff`` ran end to end once from a clean checkout, on the flow
   before run top-guided (runs/make-signoff); a second run, at commit
   dd5e557, gave the partition's PASS again and was stopped in the top's

@@ -162,6 +162,15 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 0
      - 0 in the router; 32,883 in sign-off (lost patches)
      - 165,347 with partitions
+   * - `top-closure <top-closure.rst>`_ (closure, second ECO)
+     - top
+     - the routed ECO stage run again on the same routed database, GDS, a whole sign-off run (PASS, 29 passed) and every own check passing
+     - +12.5 (sign-off, SS)
+     - 0
+     - +0.7 (func, FF), +2.2 (test modes, FF)
+     - 0
+     - 0
+     - 165,347 with partitions
    * - `make-signoff <make-signoff.rst>`_ (second)
      - both
      - ``make signoff`` from a clean checkout of dd5e557, stopped in the top's detailed route (partition PASS)

@@ -201,3 +201,94 @@ rows of the first ECO, under which nothing now fails (no slew pin over the
 limit, no routing marker, no wire missing from the GDS). The rows are
 removed. DRC and the other checks have not run on this layout, and the own
 checks above were run on the first ECO's layout.
+
+Whole sign-off of the second ECO layout
+---------------------------------------
+
+``signoff run signoff/freshet_top.toml -D variant=closure -j 7 --record``
+on the layout of the stage's second run (build/signoff/top_closure_final,
+51 min beside ``make signoff`` in a fresh clone): **SIGNOFF PASS,
+freshet_top: 29 passed**; not applicable: frozen, antenna, rebuilt, faults,
+record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first ECO (top_closure_rec)
+     - second ECO (top_closure_final)
+   * - setup, func, SS
+     - +12.5 ps
+     - +12.5 ps
+   * - hold, func, FF
+     - +1.4 ps
+     - +0.7 ps
+   * - hold, shift and capture, FF
+     - +1.5 ps
+     - +2.2 ps
+   * - slew over 0.32 ns
+     - 4 pins at SS, worst 0.381 ns
+     - none; worst 0.283 ns at SS (``u_re_fanout/g_lane[6].u_beat``)
+   * - routing
+     - failed (patches lost)
+     - 0 violations, 0 opens, 0 shorts of 36,280 signal nets
+   * - DRC
+     - failed (patches lost)
+     - passed on 404 of 2,016 windows; 0 wires or cells differ between
+       GDS and database
+   * - LVS (traced)
+     - failed (8 wires missing from the GDS)
+     - 0 opens of 36,282 nets, 0 shorts, 0 untapped n-wells
+   * - register clock-pin slew, TT
+     - 52.5 ps
+     - 45.7 ps (sign-off's clocks check, func)
+   * - port skew, core_clk, SS
+     - 
+     - 45.2 ps (limit 50), 0 of 595 port registers over
+   * - static IR drop at workload
+     - 1.83% (12.8 mV)
+     - VDD 1.83% (12.8 mV), VSS 1.53% (10.7 mV)
+   * - power on the workload, TT
+     - 259.9 mW
+     - 259.9 mW
+   * - wire
+     - 526,368 um
+     - 526,349 um, 397,483 vias
+   * - mutants, all / control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+
+Gate-level simulation (24 of 24), the bench (17 of 17), equivalence, the
+RTL proofs, crossings, coverage (99.7% lines and branches), the
+constraints checks and the goals passed as well.
+
+Own checks on the second ECO layout
+-----------------------------------
+
+``make -k checks check-bist-netlist PARTITION_VARIANT=clocked
+TOP_VARIANT=closure``, with build/signoff/freshet_top pointing at
+top_closure_final: every check passes (vt_share, scan_check and
+scan_shift at both levels, four_state, flat_timing, clock_report,
+ir_budget, well_taps, pilot_check, bist_netlist at both levels).
+
+* flat_timing: func setup +12.5 ps at SS, hold +0.7 ps at FF; shift and
+  capture hold +2.2 ps at FF; the partitions' own paths in the flat
+  design +72.0 ps setup at SS and +3.1 ps hold at FF.
+* clock_report: every register clock pin at or under 52.5 ps at TT (the
+  test-control gate of group 0; the worst func pin 45.7 ps); mean register
+  arrival in func 529.7 to 536.9 ps at SS by group, 344.4 to 349.0 ps at
+  FF; skew inside a group at TT 37.0 to 107.2 ps (group 3); the capture
+  means 590.0 to 614.0 ps at SS (24.0 ps apart) and 386.2 to 400.9 ps at
+  FF (14.7 ps apart).
+* ir_budget: at 1.25 times the workload, VDD 2.13% (partition 0.19%, top
+  1.94%) and VSS 1.94%; in group 1's shift window 1.65% and 1.47%.
+* scan_shift: 180 chains, 72,493 scan_out bits compared, 0 errors at the
+  top; 16 chains, 5,102 bits, 0 errors in the partition.
+* bist_netlist: 5,148 cycles, 8 of 8 signatures match on the final
+  netlists of both levels, and the two planted SRAM faults are each seen
+  in their own partition alone.
+* well_taps: 3,590 n-wells, 0 untapped.
+
+The layout pictures doc/images/top.png and top_clock.png are of this
+layout (``make top-image FLOW_VARIANT=closure TOP_IMAGE_STAGE=6_final``,
+then ``make doc-images``).
