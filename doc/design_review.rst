@@ -324,7 +324,8 @@ top-guided.
      - ``make signoff``, the sign-off of record, had never run end to end.
      - medium
      - Run from a clean checkout with build/ empty.
-     - Run make-signoff.
+     - Run make-signoff: the third run, at commit 737cc9d, gave SIGNOFF
+       PASS at both levels with every own check passing (release 1.0).
    * - C11
      - Slew over 0.32 ns at 169 pins of ordinary nets at SS after routing
        (worst 0.398 ns), on nets that design repair at global route had
@@ -366,4 +367,5 @@ top-guided.
      - high
      - The stage writes the database before it extracts, and reads the
        router's ``5_3_fillcell`` database, so that it can run again.
-     - Run top-closure (sign-off of the first ECO, and the stage again).
+     - Run top-closure: the stage run again gave a layout whose whole
+       sign-off run gives SIGNOFF PASS with routing, DRC and LVS clean.

@@ -22,8 +22,12 @@ with 29 checks (run partition-clocked) and the top with 29 checks on the
 layout of run top-closure, whose routed ECO stage ran a second time with
 the stage of the present flow (timing met in every mode at every corner,
 no slew pin over the limit, clean routing, DRC and LVS). Every own check
-passes on that layout. Release 1.0 waits on one ``make signoff`` from a
-clean checkout. The open items are listed under Known weaknesses.
+passes on that layout. Release 1.0 is the design and flow of commit
+737cc9d: ``make signoff`` from a clean checkout of it rebuilt both levels
+with the same figures and gave SIGNOFF PASS at both, and ``signoff run
+--release`` of each level passed (FRESHET-CE release 1.0). Its top
+variant is named ``clocked``, and its hand-off is the one that the
+commands below write. The open items are listed under Known weaknesses.
 
 Every measured figure below names its run: partition-clocked and
 top-guided for the layouts and their sign-off, top-clocked for the earlier
@@ -840,7 +844,5 @@ the repeaters, unless they name another run.
 * Flat timing failed on the layouts of runs top-clocked and top-guided on
   their hold misses, and passes on the layout of run top-closure (func
   setup +12.5 ps at SS, hold +0.7 ps at FF).
-* ``make signoff`` ran end to end once from a clean checkout, on the flow
-  before run top-guided (runs/make-signoff); a second run, at commit
-  dd5e557, gave the partition's PASS again and was stopped in the top's
-  detailed route.
+* ``make signoff`` ran end to end from a clean checkout of commit 737cc9d
+  and gave SIGNOFF PASS at both levels (runs/make-signoff, third run).

@@ -180,3 +180,12 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 0
      - 0
      - as partition-clocked
+   * - `make-signoff <make-signoff.rst>`_ (third, release 1.0)
+     - both
+     - ``make signoff`` from a clean checkout of 737cc9d, end to end: SIGNOFF PASS at both levels, every own check passing; ``--release`` of each level PASS
+     - +12.5 (top, SS); +61.8 (partition)
+     - 0
+     - +0.7 (top func, FF), +2.2 (top test modes, FF)
+     - 0
+     - 0
+     - as partition-clocked and top-closure

@@ -48,3 +48,56 @@ was stopped during the top's detailed route, once run top-closure had
 shown a setup miss after routing that the ECO stage of that commit did
 not repair; the top's part of ``make signoff`` has not run on the present
 flow.
+
+Third run, commit 737cc9d
+-------------------------
+
+``make signoff`` from a fresh clone of commit 737cc9d with build/ empty
+(``/var/cache/freshet/ms_737cc9d``), on this machine's 15 cores with the
+flows on 8 threads and ``signoff run -j 8``. Other runs shared the
+machine: the whole sign-off run of top-closure's layout for its first
+hour, then the own checks of that layout, and the release runs and
+``make handoff`` on this build as marked.
+
+=====================  ==============================================================
+step                   outcome
+=====================  ==============================================================
+start                  04:33:23 UTC
+partition flow         synthesis to GDS and its three timing views, 36 min (05:09)
+partition sign-off     SIGNOFF PASS, 29 checks passed; ``rebuilt`` 4 of 4: the
+                       rebuilt LEF and Liberty equal the committed views/ (05:31)
+top flow               ``make top``, 2 h 57 min: synthesis to global route 17 min;
+                       detailed route 0 violations in 72 min (07:00); the routed
+                       ECO stage (2 threshold swaps, 13 sizing steps for slew, 38
+                       delay cells, 1 cell moved, every signal net routed again,
+                       0 violations in 78 min); finish and GDS (08:28)
+top sign-off           SIGNOFF PASS, 29 checks passed (09:14); setup +12.5 ps at SS,
+                       hold +0.7 ps at FF, 259.89 mW, 526,349 um of wire
+own checks             every one passes (10:09): vt_share, scan_check and scan_shift at
+                       both levels, four_state, flat_timing, clock_report,
+                       ir_budget, well_taps, pilot_check, bist_netlist at both
+                       levels, with the figures of run top-closure's own checks
+end, exit              10:09:02 UTC, 20,139 s (5 h 36 min); exit 0 (``make signoff:
+                       partition 0, top 0, own checks 0``)
+=====================  ==============================================================
+
+The top's sign-off figures equal those of run top-closure's second ECO
+layout (build/signoff/top_closure_final) in all 135 figures of the report
+but the simulator's run time, and the recorded figures in runs/signoff.csv
+are the same at both levels: the flow of commit 737cc9d rebuilds from a
+clean checkout the databases that were signed off.
+
+Beside the run, on the same build:
+
+* ``signoff run signoff/freshet_partition.toml -D variant=clocked
+  --release -j 6`` (build/signoff/partition_release): **SIGNOFF PASS,
+  freshet_partition: 30 passed**, ``record`` 18 of 18 (the recorded
+  figures equal runs/signoff.csv) and ``rebuilt`` 4 of 4.
+* ``signoff run signoff/freshet_top.toml -D variant=clocked --release -j
+  7`` (build/signoff/top_release), started on the GDS while the run's own
+  sign-off of the top went on, with the clone brought to commit fad703f,
+  which changes records and documents only: **SIGNOFF PASS, freshet_top:
+  30 passed**, ``record`` 19 of 19.
+* ``make handoff PARTITION_VARIANT=clocked TOP_VARIANT=clocked``: every
+  view of both levels with its ``SHA256SUMS`` (16 min); the partition's
+  LEF and three Liberty files equal the committed views/ byte for byte.
