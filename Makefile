@@ -1,17 +1,21 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_VARIANT ?= base
+# the released variants, which every target builds unless FLOW_VARIANT
+# names another
+RELEASE_PARTITION_VARIANT = clocked
+RELEASE_TOP_VARIANT = clocked
+PARTITION_FLOW_VARIANT = $(or $(FLOW_VARIANT),$(RELEASE_PARTITION_VARIANT))
 
 PARTITION_CONFIG := $(CURDIR)/flow/partition/config.mk
 PARTITION_WORK := $(CURDIR)/build/partition
-PARTITION_RESULTS = $(PARTITION_WORK)/results/asap7/freshet_partition/$(FLOW_VARIANT)
-PARTITION_REPORTS = $(PARTITION_WORK)/reports/asap7/freshet_partition/$(FLOW_VARIANT)
+PARTITION_RESULTS = $(PARTITION_WORK)/results/asap7/freshet_partition/$(PARTITION_FLOW_VARIANT)
+PARTITION_REPORTS = $(PARTITION_WORK)/reports/asap7/freshet_partition/$(PARTITION_FLOW_VARIANT)
 
 # the platform overwrites DONT_USE_CELLS, so the list goes on the command line;
 # DFFHQx4 has no scan twin and would keep its flops out of the chains
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 PARTITION_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
-	WORK_HOME=$(PARTITION_WORK) FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS="$(DONT_USE)"
+	WORK_HOME=$(PARTITION_WORK) FLOW_VARIANT=$(PARTITION_FLOW_VARIANT) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-finish
 
@@ -39,7 +43,7 @@ partition-finish:
 .PHONY: partition-check partition-picture partition-timing
 
 partition-check:
-	python3 scripts/check_floorplan.py --variant $(FLOW_VARIANT)
+	python3 scripts/check_floorplan.py --variant $(PARTITION_FLOW_VARIANT)
 
 PICTURE_STAGE ?= 3_place
 partition-picture:

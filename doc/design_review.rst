@@ -10,7 +10,9 @@ written. Rows C1 to C10 come from reading the scripts, constraints and
 records of the first routed top and partition (runs top-final,
 partition-signoff and checks-final) before closure, and rows C11 to C14
 from comparing the flow's estimates with sign-off on the layout of run
-top-guided.
+top-guided. Rows D1 to D7 come from reading release 1.0's records,
+scripts and documents and one ``make signoff`` of it, and rows T1 to T5
+from the review of the release 1.1 plan for the top's clock distribution.
 
 .. list-table::
    :header-rows: 1
@@ -369,3 +371,111 @@ top-guided.
        router's ``5_3_fillcell`` database, so that it can run again.
      - Run top-closure: the stage run again gave a layout whose whole
        sign-off run gives SIGNOFF PASS with routing, DRC and LVS clean.
+   * - D1
+     - Skew inside a group is 37.0 to 107.2 ps at TT against 40 ps (135.7 ps
+       at SS in group 3). The output aligner's 131 gated branches each have
+       a tree of their own, balanced neither against each other nor against
+       the free leaves, and ``ICGx1`` reaches 60 ps of slew at about a dozen
+       flop pins.
+     - high
+     - A gate of up to 32 registers is an ``ICGx4`` that drives them
+       directly, and the gates of a region hang on a spine chain of their
+       own, whose length is set like the others from the measured
+       arrivals. A larger gated branch moves up its region's tree by its
+       own delay (flow/top/gates.tcl).
+     - Clock report, skew per group at TT in func, shift and capture.
+   * - D2
+     - ``core_clk`` reaches the partition clock pins 330.6 ps after the port
+       at SS (top-clocked) against 250 ps, and this was not measured on the
+       release layout. The port net climbs about 160 um before its first
+       buffer (89 ps), and the partition chains carry two ``BUFx12`` stages
+       only to wait for the spine's deeper leaf trees.
+     - high
+     - The first buffers stand in the spine's first rows, the climb is
+       guided up M7 at double spacing, the partitions hang on their group
+       root, the chains are balanced only after the select nets are
+       buffered, and a far spine chain has a root of its own at the mux.
+     - Clock report, arrival at every partition clock pin at SS, TT and FF
+       and each stage's delay at SS.
+   * - D3
+     - Transitions inside the top's clock trees are judged by nothing: about
+       18,200 clock-network pins were listed as not judged, up to 147.7 ps
+       at TT at the first buffer after the test_clk port.
+     - high
+     - The clock report judges every pin of the clock trees from each
+       port's first buffer on, partitions included, at 60 ps at TT in every
+       mode, and reports each port net's far end per corner.
+     - Clock report, seen to fail on a bad input (scripts/README.rst).
+   * - D4
+     - Port-path registers lie up to 45.2 ps from the mean at SS against
+       20 ps, and the capture group means 24.0 ps apart at SS against 20 ps.
+     - medium
+     - The chains are balanced with the select nets buffered, so that the
+       scan_mode slew no longer enters the arrivals that set them, and the
+       four groups' partition chains stay equal.
+     - Clock report, port-path registers and capture means at SS and FF.
+   * - D5
+     - About 5,200 hold and delay cells stand in the top's netlist, a
+       seventh of its cells, and the repair's 10 ps margin over the 10 ps
+       uncertainty was never compared with sign-off.
+     - medium
+     - Hold cells are counted by class on each layout (hold_census), and
+       each class is explained from its paths, their uncommon latency and
+       their delay at FF.
+     - Hold census of release 1.0 and of the new layout.
+   * - D6
+     - The hand-off described other layouts than the one it handed off,
+       and ``FLOW_VARIANT`` defaulted to ``base``, so a new user's ``make
+       top`` or ``make handoff`` built an old variant.
+     - medium
+     - The make targets default to the released variants, and the
+       integration notes give every figure from the released layout.
+     - ``make handoff`` from a clean checkout.
+   * - D7
+     - Release 1.0's margins were func hold +0.7 ps at FF and setup
+       +12.5 ps at SS at the top, reported for one mode and corner each.
+     - low
+     - Margins are reported for every mode and corner.
+     - Whole sign-off run of the released top.
+   * - T1
+     - A buffer at each clock pin cannot be placed, since the middle channel
+       has no rows, the core starts 5 um above the die edge and the port
+       driver is fixed at ``BUFx4``. The first buffer stays about 160 um up.
+     - high
+     - The port net climbs on M7 at double spacing, its far end is reported
+       as set by the integrator's driver, the transition target applies
+       from the first buffer on, and the stages between the first buffer
+       and the partition pins must give the rest.
+     - Clock report, port-net slew and delay per corner, stage delays at
+       SS.
+   * - T2
+     - M7 is vertical and strapped every 5.4 um, so a trunk along the spine
+       on M7 would cross about 26 straps in its west half.
+     - medium
+     - Trunks along the spine at double spacing on the horizontal layers,
+       M7 only for the climb.
+     - Routed top with no shorts or opens on the clock nets (sign-off
+       routing and LVS).
+   * - T3
+     - A clock-path slew limit in the constraints would land on every
+       variant and on the partition's views, so the released layout and
+       partition would fail sign-off's electrical check under it.
+     - medium
+     - No constraint change; the clock report judges the top's trees and
+       the partition's tree in the flat design.
+     - Clock report, failing ``make signoff`` where a pin is over.
+   * - T4
+     - Halving the hold cells by lower latency alone is not possible, since
+       the points where paths part stay.
+     - medium
+     - No count is aimed at. Hold cells are counted by class on both
+       layouts and explained.
+     - Hold census.
+   * - T5
+     - A gate that drives its flops directly breaks the slew target:
+       ``ICGx1`` reaches 60 ps at about a dozen flop pins, and an aligner
+       entry has 24 flops.
+     - medium
+     - The gate is swapped for ``ICGx4`` and placed at its flops' centre,
+       and the gate and the chain that feeds it are balanced as one branch.
+     - Clock report, slew at every gated sink and skew per group at TT.

@@ -389,52 +389,64 @@ on M5. The partition's tree is built from that pin by the tree builder with
 LVT ``BUFx12`` buffers. Each SRAM has a ``BUFx12`` of its own beside its
 clock pin, fed from the net that feeds the nearest register leaf, so the
 SRAM is clocked at the depth of the registers it reads into and writes
-from. Every clock pin of the tree, SRAMs included, must see at most 60 ps
-of slew at TT. The partition's views give its mean register insertion at
-each corner, and the top's tree is built to it.
+from. The partition's views give its mean register insertion at each
+corner, and the top's tree is built to it.
 
-At the top, ``core_clk`` and ``test_clk`` enter at the middle channel of
-the south edge, 1.5 um either side of its centre, and ``hclk`` beside them.
+At the top, ``core_clk``, ``test_clk`` and ``hclk`` enter at the south end
+of the middle channel on M5, 1.5 um either side of its centre and 4.5 um
+east of it. The channel holds no rows, so each port net climbs about 160 um
+to its first buffer in the spine's first rows above the macro halo. The
+climb runs on M7 between the supply straps, at double spacing, and steps
+up to M7 at the pin. Its far end is set by the driver outside the block,
+``BUFx4`` in the constraints, so the port net is reported per corner but
+not judged against the transition target.
+
 Each of ``core_clk`` and ``test_clk`` has a trunk of two SLVT ``BUFx24``
-stages. The centre buffer sits at the middle of the spine and drives both
-halves of it. Each quarter buffer sits at the channel between two groups and
-drives the two taps of its half over wires of equal length. Tap g lies on
-the spine's centre line at the x of the clock pins of partitions g and g+4,
-20 um from each. At the tap sit group g's ICG (fed from the test_clk
-trunk), its clock mux (fed from the core_clk trunk and the ICG) and a root
-``BUFx24``. The root drives two kinds of delay chains of LVT ``BUFx12``:
+stages in the spine's first rows. The centre buffer, the first buffer of
+the port, drives both halves of the spine, and each quarter buffer sits at
+the channel between two groups and drives the taps of its half over wires
+of equal length. Every net of the distribution is routed at double spacing,
+and a segment longer than 75 um gets an SLVT ``BUFx24`` repeater, so that
+the trunk halves carry one and the quarter-to-tap segments none. Tap g lies
+at the x of the clock pins of partitions g and g+4. At the tap sit group
+g's ICG (fed from the test_clk trunk), its clock mux (fed from the core_clk
+trunk and the ICG) and a root ``BUFx24``. The root drives both partition
+clock pins directly, 20 um away, and one spine chain of LVT ``BUFx12`` for
+each spine region that holds registers of the group, starting at their
+centre.
 
-* a partition chain to both partition clock pins, of the same length in
-  every group, so that the four groups arrive together, as capture needs;
-* one spine chain for each spine region that holds registers of the group,
-  starting at their centre. The tree builder builds the leaf trees below
-  these chains only, with clusters of at most 16 sinks within 30 um.
+The tree builder builds the leaf trees below the spine chains with LVT
+``BUFx16f`` buffers, in clusters of at most 24 sinks within 40 um. A clock
+gate of the spine that drives at most 32 registers (the output aligner's
+128 queue entries) is an LVT ``ICGx4`` at its registers' centre, and drives
+them with no buffer. The gates of a region hang on a spine chain of their
+own, so that the chain's length sets their registers at the partitions'
+depth like any other chain's. A larger gated branch (the aligned word, the
+two output banks, the sequence generators' state and the ingress head) has
+a tree of its own, and its gate's clock pin moves up its region's tree to
+the net whose arrival at SS is nearest the region's free registers less
+the branch's own delay. A spine chain that starts more than 150 um from its
+tap has a root of its own at the mux.
 
-The hclk port runs to its test mux at tap 1, where it shares group 1's ICG,
-and the mux's root reaches the AHB-Lite registers through a chain of its
-own. The test-control registers take test_clk from the trunk's centre
-through a chain. After the leaf trees are built, every chain's length is
-set from the measured arrivals at SS and FF: the spine chains to the
-partitions' mean register arrival, the hclk chain to group 1's, and the
-test-control chain to the groups' mean. The flow builds all of this by
-script from the floorplan, finding every object by query.
-
-A clock segment longer than 60 um between two of these buffers (a trunk's
-half, a spine chain that reaches into another group's region, the hclk and
-test-control branches) gets an SLVT ``BUFx24`` repeater every 60 um. A long
-segment driven by one buffer is mostly wire delay, which the placement and
-global-route estimates that the chains are balanced and hold is repaired on
-miss against extraction (18 ps on the 150 um segment into region 0 of group
-2 in run top-clocked, which left 61 hold misses at FF); short segments leave
-cell delay, which the estimates predict.
+The hclk port climbs to its own first buffer and runs to its test mux at
+tap 1, where it shares group 1's ICG, and the mux's root reaches the
+AHB-Lite registers through a chain of its own. The test-control registers
+take test_clk from the trunk's centre through a chain. After the leaf trees
+are built, every chain's length is set from the measured arrivals at SS and
+FF, once the select nets of the clock muxes are buffered, since the
+unbuffered ``scan_mode`` net carries a slew of over 3 ns into the arrivals:
+the spine chains to the partitions' mean register arrival, a partition
+chain of equal length in every group only where a spine chain is deeper
+than the partitions, the hclk chain to group 1's, and the test-control
+chain to the groups' mean. The flow builds
+all of this by script from the floorplan, finding every object by query.
 
 Every south-edge signal pin but the clocks is on M7 under a partition of
 the south row, between the M7 supply straps: each chain's pins under its
 stagger group's column, and the AHB-Lite, reset and test-control pins under
 columns 1 and 2 next to the middle channel. Its port buffer stands in the
 spine's first rows directly above, and the net runs straight up M7 over the
-partition (about 160 um at 12.5 ohm/um). The clock pins stay on M5 at the
-middle channel.
+partition (about 160 um at 12.5 ohm/um).
 
 ====================================================  ===========  ==========
 target                                                corner       limit
@@ -442,29 +454,45 @@ target                                                corner       limit
 core_clk at the partition clock pins, after the port  SS           250 ps
 mean register arrival, partitions included            SS           600 ps
 registers on port paths, from that mean                SS and FF    20 ps
-skew inside a group                                   TT           40 ps
+skew inside a group, in func, shift and capture       TT           40 ps
 group means in capture, from each other                SS and FF    20 ps
-slew at every clock pin                               TT           60 ps
+slew at every pin of the clock trees                  TT           60 ps
 ====================================================  ===========  ==========
+
+The slew target covers every pin from each port's first buffer on: trunk
+and tree buffers, repeaters, gates, mux cells, partition clock pins and
+sinks, in the partition's tree as in the top's, in every mode. The
+constraints set no clock-path transition limit, so that the released
+partition and its views keep theirs, and the own clock report judges it.
 
 The 5% derates act on the clock latency that a port path's register does
 not share with the register that the port budget refers to, which in the
 worst case is all of it. With a mean arrival L, setup then loses about
 0.1 L and hold needs about 0.1 L of path beyond the clock-to-output. At the
-mean arrival of 560 ps at SS and 370 ps at FF that the plan above gives,
-the windows inside the block are:
+mean arrival of about 450 ps at SS and 300 ps at FF that this distribution
+is planned for, the windows inside the block are:
 
 ===============  =====================================  =========================
 port             setup at SS                            hold at FF
 ===============  =====================================  =========================
-``eq_*`` out     1000 - 650 - 30 - 56 = 264 ps          10 + 37 = 47 ps of path
-``eq_tready``    1000 - 650 - 30 - 56 = 264 ps          10 + 37 = 47 ps of path
-``fft_*`` in     1000 - 450 - 30 - 56 = 464 ps          10 + 37 = 47 ps of path
-``fft_tready``   1000 - 450 - 30 - 56 = 464 ps          10 + 37 = 47 ps of path
+``eq_*`` out     1000 - 650 - 30 - 45 = 275 ps          10 + 30 = 40 ps of path
+``eq_tready``    1000 - 650 - 30 - 45 = 275 ps          10 + 30 = 40 ps of path
+``fft_*`` in     1000 - 450 - 30 - 45 = 475 ps          10 + 30 = 40 ps of path
+``fft_tready``   1000 - 450 - 30 - 45 = 475 ps          10 + 30 = 40 ps of path
 ===============  =====================================  =========================
 
 The 30 ps is the setup uncertainty and the 10 ps the hold uncertainty. The
-first top layout, with about 800 ps of latency, lost 80 ps here.
+first top layout, with about 800 ps of latency, lost 80 ps here. Between
+stagger groups the paths share only the trunk centre, and between the
+spine and its partitions only the group root, so the same rule sets the
+hold need of register-to-register paths: about 35 ps at FF between groups,
+against about 40 ps at release 1.0's latency.
+
+Release 1.0 (flow variant ``clocked``) placed the trunks at the spine's
+middle with a repeater every 60 um, fed the partitions through two
+``BUFx12`` stages below the root, built the leaves with ``BUFx12`` in
+clusters of 16 within 30 um, and gave every gate (``ICGx1``) a tree of its
+own.
 
 Timing budgets
 --------------

@@ -1,6 +1,6 @@
 # memory BIST on the final netlists
-PARTITION_VARIANT ?= $(FLOW_VARIANT)
-TOP_VARIANT ?= $(FLOW_VARIANT)
+PARTITION_VARIANT ?= $(PARTITION_FLOW_VARIANT)
+TOP_VARIANT ?= $(TOP_FLOW_VARIANT)
 BIST_VARIANTS = --partition-variant $(PARTITION_VARIANT) --top-variant $(TOP_VARIANT)
 
 .PHONY: check-bist-netlist check-bist-netlist-partition check-bist-netlist-top

@@ -2,8 +2,8 @@
 # both levels to GDS, the partition's views for the top, the signoff
 # command on each level, then the project's own checks
 SIGNOFF_JOBS ?= 8
-SIGNOFF_VARIANT = clocked
-SIGNOFF_TOP_VARIANT = clocked
+SIGNOFF_VARIANT = $(RELEASE_PARTITION_VARIANT)
+SIGNOFF_TOP_VARIANT = $(RELEASE_TOP_VARIANT)
 
 .PHONY: signoff signoff-partition signoff-top signoff-checks
 

@@ -1,6 +1,6 @@
-FLOW_VARIANT ?= base
+TOP_FLOW_VARIANT = $(or $(FLOW_VARIANT),$(RELEASE_TOP_VARIANT))
 TOP_WORK = $(CURDIR)/build/top
-TOP_RESULTS = $(TOP_WORK)/results/asap7/freshet_top/$(FLOW_VARIANT)
+TOP_RESULTS = $(TOP_WORK)/results/asap7/freshet_top/$(TOP_FLOW_VARIANT)
 # results repeat only at one thread count
 TOP_CORES ?= 8
 
@@ -9,7 +9,7 @@ TOP_CORES ?= 8
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
-	FLOW_VARIANT=$(FLOW_VARIANT) \
+	FLOW_VARIANT=$(TOP_FLOW_VARIANT) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
@@ -93,8 +93,8 @@ top-bumps: top-floorplan
 
 TOP_IMAGE_STAGE ?= 3_place
 top-image:
-	mkdir -p $(TOP_WORK)/images/$(FLOW_VARIANT)
-	TOP_IMAGE_DB=$(TOP_RESULTS)/$(TOP_IMAGE_STAGE).odb TOP_IMAGE=$(TOP_WORK)/images/$(FLOW_VARIANT) \
+	mkdir -p $(TOP_WORK)/images/$(TOP_FLOW_VARIANT)
+	TOP_IMAGE_DB=$(TOP_RESULTS)/$(TOP_IMAGE_STAGE).odb TOP_IMAGE=$(TOP_WORK)/images/$(TOP_FLOW_VARIANT) \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $(CURDIR)/flow/top/image.tcl
 
 TOP_TIMING_STAGE ?= 3_place

@@ -18,7 +18,7 @@ class CheckError(Exception):
 
 
 def variant(level, given=None):
-    return given or os.environ.get(f"{level.upper()}_VARIANT") or os.environ.get("FLOW_VARIANT") or "base"
+    return given or os.environ.get(f"{level.upper()}_VARIANT") or os.environ.get("FLOW_VARIANT") or "clocked"
 
 
 def results(level, name):

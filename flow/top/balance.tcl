@@ -50,7 +50,7 @@ proc mean_arrival {pins clock} {
 proc spine_chains {group} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^(clock_spine_${group}_\\d+_chain)_0\$" [$inst getName] -> prefix]} { lappend found $prefix }
+    if {[regexp "^(clock_spine_${group}_\\d+g?_chain)_0\$" [$inst getName] -> prefix]} { lappend found $prefix }
   }
   if {![llength $found]} { error "balance.tcl: no spine chain for group $group" }
   return [lsort $found]
@@ -66,9 +66,40 @@ proc chain_end {prefix} {
   return $last
 }
 
+proc chain_length {prefix} {
+  if {[[ord::get_db_block] findInst ${prefix}_0] eq "NULL"} { return 0 }
+  return [expr {[chain_end $prefix] + 1}]
+}
+
+# the first stage of a partition chain, between the group root and the
+# two partition clock pins
+proc start_partition_chain {prefix} {
+  set block [ord::get_db_block]
+  if {![regexp {^clock_partition_(\d+)_chain$} $prefix -> group]} { error "balance.tcl: $prefix is no partition chain" }
+  set root [$block findInst clock_group_root_$group]
+  set net [[$root findITerm Y] getNet]
+  set inst [odb::dbInst_create $block $::chain_master ${prefix}_0]
+  $inst setLocation {*}[$root getLocation]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${prefix}_0_net]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+}
+
 # add or remove buffers at the output end of a chain
 proc resize_chain {prefix change} {
   set block [ord::get_db_block]
+  if {$change > 0 && [chain_length $prefix] == 0} {
+    start_partition_chain $prefix
+    incr change -1
+  }
   set last [chain_end $prefix]
   for {set i 0} {$i < $change} {incr i} {
     set end [$block findInst ${prefix}_$last]
@@ -147,11 +178,15 @@ proc balance_chains {rounds update update_first} {
   for {set round 1} {$round <= $rounds} {incr round} {
     if {$round > 1 || $update_first} { {*}$update }
     sta::worst_slack_cmd max
+    # stage delay from the partition chain, or from a spine chain where
+    # the partitions hang on their group root
+    set reference clock_partition_0_chain
+    if {[chain_length $reference] == 0} { set reference [lindex [spine_chains 0] 0] }
     set stage {}
     foreach corner {slow fast} {
-      set last [chain_end clock_partition_0_chain]
-      set first [dict get [arrival clock_partition_0_chain_0/A core_clk] $corner]
-      set end [dict get [arrival clock_partition_0_chain_$last/Y core_clk] $corner]
+      set last [chain_end $reference]
+      set first [dict get [arrival ${reference}_0/A core_clk] $corner]
+      set end [dict get [arrival ${reference}_$last/Y core_clk] $corner]
       dict set stage $corner [expr {($end - $first) / ($last + 1)}]
     }
     puts "round $round: chain stage [ps $stage]"
@@ -175,7 +210,7 @@ proc balance_chains {rounds update update_first} {
       dict set group_delay $group [dict map {corner time} $target { expr {$time - [dict get $root $corner]} }]
     }
     set partition_change [stages_for [dict map {corner time} $worst { expr {-$time} }] $stage]
-    set partition_change [expr {max($partition_change, -[chain_end clock_partition_0_chain])}]
+    set partition_change [expr {max($partition_change, -max(0, [chain_length clock_partition_0_chain] - 1))}]
     set changes {}
     for {set group 0} {$group < 4} {incr group} {
       dict set changes clock_partition_${group}_chain $partition_change

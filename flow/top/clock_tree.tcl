@@ -69,6 +69,11 @@ proc repeaters {prefix master x0 y0 x1 y1 input} {
   return $net
 }
 
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
 proc move_loads {loads net} {
   foreach iterm $loads {
     $iterm disconnect
@@ -135,8 +140,16 @@ puts [format "clock_tree.tcl: spine %.2f to %.2f, taps %s, centre %.2f" $spine_b
 # spine, and each quarter buffer the gates or muxes of its two groups.
 # core_clk runs two rows below the spine's middle and test_clk two rows
 # above it.
+# With TOP_TRUNK_Y at bottom both trunks run in the spine's first rows
+# above the halo, so that each port's climb ends at its first buffer 18 um
+# sooner.
 set offset [expr {2 * [to_microns $row_height]}]
-foreach trunk {core test} clock {core_clk test_clk} y [list [expr {$spine_middle - $offset}] [expr {$spine_middle + $offset}]] {
+set trunk_y [list [expr {$spine_middle - $offset}] [expr {$spine_middle + $offset}]]
+if {[env_or TOP_TRUNK_Y middle] eq "bottom"} {
+  set first_row [expr {$spine_bottom + 2.0}]
+  set trunk_y [list $first_row [expr {$first_row + $offset}]]
+}
+foreach trunk {core test} clock {core_clk test_clk} y $trunk_y {
   set root [clock_buffer clock_${trunk}_centre $trunk_master $centre $y [port_net $clock]]
   set quarter_west [clock_buffer clock_${trunk}_quarter_west $trunk_master $west $y \
     [repeaters clock_${trunk}_west $trunk_master $centre $y $west $y $root]]
@@ -146,6 +159,29 @@ foreach trunk {core test} clock {core_clk test_clk} y [list [expr {$spine_middle
     dict set taps $trunk $group [expr {$group < 2 ? $quarter_west : $quarter_east}]
   }
   dict set centres $trunk $root
+}
+
+# Gates of up to TOP_GATE_DIRECT registers take TOP_GATE_MASTER and drive
+# them with no tree of their own. The gates of a region then hang on a
+# spine chain of their own, whose length sets their registers at the
+# partitions' depth like any other chain's.
+set direct_limit [env_or TOP_GATE_DIRECT 0]
+set ::direct_gates {}
+if {$direct_limit > 0} {
+  set gate_master [$db findMaster $::env(TOP_GATE_MASTER)]
+  if {$gate_master eq "NULL"} { error "clock_tree.tcl: no master $::env(TOP_GATE_MASTER)" }
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] ||
+        [string match u_test_control/* [string map {\\ ""} [$inst getName]]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks [expr {[llength [$gated getITerms]] - 1}]
+    if {$sinks <= $direct_limit} {
+      $inst swapMaster $gate_master
+      lappend ::direct_gates $inst
+    }
+  }
+  puts "clock_tree.tcl: [llength $::direct_gates] gates of up to $direct_limit registers as [$gate_master getName], driving them directly"
 }
 
 # group gates, muxes and roots at their taps
@@ -196,13 +232,20 @@ for {set group 0} {$group < 4} {incr group} {
     lassign [[$iterm getInst] getLocation] lx ly
     set lx [to_microns $lx]
     set region [expr {$lx < $west ? 0 : ($lx < $centre ? 1 : ($lx < $east ? 2 : 3))}]
+    if {[$iterm getInst] in $::direct_gates} { append region g }
     dict lappend by_region $region $iterm
   }
   dict for {region iterms} $by_region {
     set sum_x 0.0
     foreach iterm $iterms { set sum_x [expr {$sum_x + [to_microns [lindex [[$iterm getInst] getLocation] 0]]}] }
     set chain_x [expr {$sum_x / [llength $iterms]}]
-    set net [repeaters clock_spine_${group}_${region} $trunk_master $x $mux_y $chain_x [expr {$mux_y - $offset}] $root]
+    # A chain that reaches further than TOP_FAR_CHAIN um has a root of its
+    # own at the mux, since the group root also drives both partitions.
+    set source $root
+    if {abs($chain_x - $x) > [env_or TOP_FAR_CHAIN 1e9]} {
+      set source [clock_buffer clock_group_root_${group}_$region $trunk_master $x $mux_y $mux_net]
+    }
+    set net [repeaters clock_spine_${group}_${region} $trunk_master $x $mux_y $chain_x [expr {$mux_y - $offset}] $source]
     for {set stage 0} {$stage < $::env(TOP_SPINE_CHAIN)} {incr stage} {
       set net [clock_buffer clock_spine_${group}_${region}_chain_$stage $chain_master $chain_x \
         [expr {$mux_y - $offset}] $net]
@@ -222,7 +265,8 @@ set x [lindex $tap_x 1]
 foreach inst $hclk_mux_cells {
   place_at $inst $x [expr {$mux_y + [to_microns $row_height]}]
 }
-set hclk_in [clock_buffer clock_hclk_entry $trunk_master $centre $spine_middle [port_net hclk]]
+set entry_y [expr {[env_or TOP_TRUNK_Y middle] eq "bottom" ? [lindex $trunk_y 1] + $offset : $spine_middle}]
+set hclk_in [clock_buffer clock_hclk_entry $trunk_master $centre $entry_y [port_net hclk]]
 foreach iterm [[port_net hclk] getITerms] {
   if {[$iterm isInputSignal] && [string match u_test_control/u_hclk_mux/* [string map {\\ ""} [[$iterm getInst] getName]]]} {
     move_loads [list $iterm] $hclk_in
@@ -265,12 +309,30 @@ foreach iterm [[port_net test_clk] getITerms] {
 set control_x [to_microns [expr {$sum_x / [llength $control_loads]}]]
 set control_y [to_microns [expr {$sum_y / [llength $control_loads]}]]
 set net [dict get $centres test]
-set net [repeaters clock_control $trunk_master $centre [expr {$spine_middle + $offset}] $control_x $control_y $net]
+set net [repeaters clock_control $trunk_master $centre [lindex $trunk_y 1] $control_x $control_y $net]
 for {set stage 0} {$stage < $::env(TOP_CONTROL_CHAIN)} {incr stage} {
   set net [clock_buffer clock_control_chain_$stage $chain_master $control_x $control_y $net]
 }
 move_loads $control_loads $net
 dict set leaves control $net
+
+# Wide spacing on every net of the distribution and on the port nets,
+# which climb the middle channel on M7 (port_guides.tcl)
+if {[env_or TOP_CLOCK_NDR 0]} {
+  create_ndr -name clock_spaced -spacing {M1:M7 *2} -width {M1:M7 *1}
+  set spaced 0
+  foreach net [$block getNets] {
+    if {[regexp {^clock_.*_net$} [$net getName]]} {
+      assign_ndr -ndr clock_spaced -net [$net getName]
+      incr spaced
+    }
+  }
+  foreach port {core_clk test_clk hclk} {
+    assign_ndr -ndr clock_spaced -net [[port_net $port] getName]
+    incr spaced
+  }
+  puts "clock_tree.tcl: $spaced clock nets at double spacing"
+}
 
 # the trunks, roots and chains keep their place from here on
 detailed_placement
@@ -291,7 +353,7 @@ proc gated_nets {net} {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
       set gated [[$inst findITerm GCLK] getNet]
-      if {$gated ne "NULL"} {
+      if {$gated ne "NULL" && $inst ni $::direct_gates} {
         lappend found $gated
         lappend found {*}[gated_nets $gated]
       }
@@ -307,4 +369,4 @@ dict for {leaf net} $leaves {
 puts "clock_tree.tcl: [llength $clock_nets] nets for the tree builder"
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_nets " "]]
+  -buf_list $::env(CTS_BUF_LIST) {*}[env_or TOP_CTS_FLAGS ""] -clk_nets [join $clock_nets " "]]

@@ -103,6 +103,25 @@ export HOLD_SLACK_MARGIN = 10
 # (0.347 to 0.398 ns at SS) at 0.270 to 0.318 ns, up to 1.40 times less.
 export SLEW_MARGIN = 30
 
+# Release 1.1 distribution (variant shallow): trunks in the spine's first
+# rows at double spacing, the port nets guided up M7, partitions on their
+# group root, shallower leaf trees of stronger buffers, and gates of up to
+# 32 registers driving them directly as ICGx4 at their branch's depth.
+ifeq ($(FLOW_VARIANT),shallow)
+export TOP_TRUNK_Y = bottom
+export TOP_SELECT_EARLY = 1
+export TOP_CLOCK_NDR = 1
+export TOP_CLIMB_GUIDES = 1
+export TOP_PARTITION_CHAIN = 0
+export TOP_FAR_CHAIN = 150
+export TOP_CLOCK_REPEAT = 75
+export TOP_GATE_DIRECT = 32
+export TOP_GATE_MASTER = ICGx4_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+endif
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

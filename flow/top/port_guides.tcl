@@ -88,5 +88,44 @@ foreach bterm [$block getBTerms] {
   lappend distances [expr {abs($load_column - $pin_column)}]
   incr count
 }
+# Clock ports: their M5 pins at the middle channel step up to M7 at the
+# pin, and the nets climb the channel on M7 to the first buffer.
+if {[info exists ::env(TOP_CLIMB_GUIDES)] && $::env(TOP_CLIMB_GUIDES)} {
+  foreach port {core_clk test_clk hclk} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} { error "port_guides.tcl: $port drives [llength $iterms] cell pins, its first buffer alone expected" }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set load_box [[lindex $iterms 0] getBBox]
+    lassign [grid_cell $grid_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$die xMax]] pin_column pin_x0 pin_x1
+    lassign [grid_cell $grid_y [$pin_box yMin] [$die yMax]] pin_row pin_y0 pin_y1
+    lassign [grid_cell $grid_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}] [$die xMax]] load_column
+    lassign [grid_cell $grid_y [expr {([$load_box yMin] + [$load_box yMax]) / 2}] [$die yMax]] load_row
+    set x0 [grid_line $grid_x [expr {$load_column - 1}] [$die xMax]]
+    set x1 [grid_line $grid_x [expr {$load_column + 2}] [$die xMax]]
+    set y0 [grid_line $grid_y [expr {$load_row - 1}] [$die yMax]]
+    set y1 [grid_line $grid_y [expr {$load_row + 2}] [$die yMax]]
+    set run_x0 [expr {min($pin_x0, $x0)}]
+    set run_x1 [expr {max($pin_x1, $x1)}]
+
+    $net clearGuides
+    set pin_cell [odb::new_Rect $pin_x0 $pin_y0 $pin_x1 $pin_y1]
+    set guide [odb::dbGuide_create $net [lindex $layers 4] [lindex $layers 5] $pin_cell 0]
+    $guide setIsConnectedToTerm 1
+    odb::dbGuide_create $net [lindex $layers 5] $m7 $pin_cell 0
+    odb::dbGuide_create $net $m7 $m7 [odb::new_Rect $pin_x0 $pin_y0 $pin_x1 $y1] 0
+    odb::dbGuide_create $net $m7 [lindex $layers 5] [odb::new_Rect $run_x0 $y0 $run_x1 $y1] 0
+    odb::dbGuide_create $net [lindex $layers 5] [lindex $layers 5] [odb::new_Rect $run_x0 $y0 $run_x1 $y1] 0
+    set stack [odb::new_Rect $x0 $y0 $x1 $y1]
+    for {set i 5} {$i >= 1} {incr i -1} {
+      odb::dbGuide_create $net [lindex $layers $i] [lindex $layers [expr {$i - 1}]] $stack 0
+    }
+    set guide [odb::dbGuide_create $net [lindex $layers 0] [lindex $layers 1] $stack 0]
+    $guide setIsConnectedToTerm 1
+    incr count
+  }
+}
+
 puts "port_guides.tcl: $count south-edge port nets guided up M7, buffers up to [tcl::mathfunc::max 0 {*}$distances] routing cells from their pin's column"
 if {$count == 0} { error "port_guides.tcl: no south-edge port on M7" }

@@ -2,6 +2,29 @@ source [file join [file dirname [info script]] legalize.tcl]
 source [file join [file dirname [info script]] balance.tcl]
 set block [ord::get_db_block]
 
+# With scan_mode unbuffered, its slew of over 3 ns reaches the clock muxes
+# and the arrivals that the chains are balanced on. TOP_SELECT_EARLY
+# buffers the select nets first.
+if {[info exists ::env(TOP_SELECT_EARLY)] && $::env(TOP_SELECT_EARLY)} {
+  source [file join [file dirname [info script]] select_nets.tcl]
+  foreach port {scan_mode scan_divider_enable} {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
+
+# gated branches first, since they move the region means that the chains
+# are set to
+if {[info exists ::env(TOP_GATE_DIRECT)] && $::env(TOP_GATE_DIRECT) > 0} {
+  source [file join [file dirname [info script]] gates.tcl]
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  rehang_gates core_clk
+  for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    if {![raise_late_gates core_clk 12e-12]} break
+  }
+}
+
 # chain balance on the placement's parasitics
 balance_chains 5 {estimate_parasitics -placement} 1
 detailed_placement
