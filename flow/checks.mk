@@ -1,9 +1,9 @@
 # own sign-off checks, beside what the signoff command measures
-PARTITION_VARIANT ?= $(FLOW_VARIANT)
-TOP_VARIANT ?= $(FLOW_VARIANT)
+PARTITION_VARIANT ?= $(PARTITION_FLOW_VARIANT)
+TOP_VARIANT ?= $(TOP_FLOW_VARIANT)
 CHECK_VARIANTS = --partition-variant $(PARTITION_VARIANT) --top-variant $(TOP_VARIANT)
 
-.PHONY: checks check-vt-share check-scan check-scan-shift-partition check-scan-shift-top check-four-state \
+.PHONY: checks hold-census check-vt-share check-scan check-scan-shift-partition check-scan-shift-top check-four-state \
 	check-flat-timing check-clock-report check-ir-budget check-selftest check-well-taps check-pilots
 
 checks: check-vt-share check-scan check-scan-shift-partition check-scan-shift-top check-four-state \
@@ -41,6 +41,11 @@ check-selftest:
 # module comes with $(PYTHON_EXE)
 check-well-taps:
 	$(PYTHON_EXE) scripts/well_taps $(CHECK_VARIANTS)
+
+# Hold cells of the top by class, a report rather than a check.
+# HOLD_CENSUS_STAGE=4_cts counts the database after the tree step.
+hold-census:
+	scripts/hold_census $(CHECK_VARIANTS) $(if $(HOLD_CENSUS_STAGE),--top-stage $(HOLD_CENSUS_STAGE))
 
 # broadcast DMRS and CRS pilots at every partition against the model's
 check-pilots:
