@@ -378,9 +378,9 @@ from the review of the release 1.1 plan for the top's clock distribution.
        the free leaves, and ``ICGx1`` reaches 60 ps of slew at about a dozen
        flop pins.
      - high
-     - A gate of up to 32 registers is an ``ICGx4`` that drives them
-       directly, and the gates of a region hang on a spine chain of their
-       own, whose length is set like the others from the measured
+     - A gate of up to 32 registers stands at their centre and drives
+       them through one ``BUFx8``, and the gates of a region hang on a
+       spine chain of their own, whose length is set like the others from the measured
        arrivals. A larger gated branch moves up its region's tree by its
        own delay (flow/top/gates.tcl).
      - Clock report, skew per group at TT in func, shift and capture.
@@ -476,6 +476,8 @@ from the review of the release 1.1 plan for the top's clock distribution.
        ``ICGx1`` reaches 60 ps at about a dozen flop pins, and an aligner
        entry has 24 flops.
      - medium
-     - The gate is swapped for ``ICGx4`` and placed at its flops' centre,
-       and the gate and the chain that feeds it are balanced as one branch.
+     - The gate is placed at its flops' centre and drives them through one
+       ``BUFx8``, and the gates of a region and the chain that feeds them
+       are balanced as one branch. An ``ICGx4`` driving the 24 flops
+       directly left 184 ps at TT (run top-shallow).
      - Clock report, slew at every gated sink and skew per group at TT.

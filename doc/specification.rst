@@ -418,9 +418,9 @@ centre.
 The tree builder builds the leaf trees below the spine chains with LVT
 ``BUFx16f`` buffers, in clusters of at most 24 sinks within 40 um. A clock
 gate of the spine that drives at most 32 registers (the output aligner's
-128 queue entries) is an LVT ``ICGx4`` at its registers' centre, and drives
-them with no buffer. The gates of a region hang on a spine chain of their
-own, so that the chain's length sets their registers at the partitions'
+128 queue entries) stands at its registers' centre and drives them through
+one LVT ``BUFx8`` beside it, with no tree of its own. The gates of a region
+hang on a spine chain of their own, so that the chain's length sets their registers at the partitions'
 depth like any other chain's. A larger gated branch (the aligned word, the
 two output banks, the sequence generators' state and the ingress head) has
 a tree of its own, and its gate's clock pin moves up its region's tree to

@@ -189,3 +189,21 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 0
      - 0
      - as partition-clocked and top-closure
+   * - `clock-baseline <clock-baseline.rst>`_
+     - top
+     - release 1.0's flow rebuilt to the routed database, measured by the extended clock report (7 clock targets missed) and the hold census (5,651 cells)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 in the router
+     - 35,414 top cells before the ECO stage
+   * - `top-shallow <top-shallow.rst>`_ (shallow)
+     - top
+     - detailed route (0 violations), clock report and hold census: partition pins 276.8 ps at SS, port paths and capture means met, slew and skew missed
+     - -0.7 (tree step estimate)
+     - n/a
+     - n/a
+     - 0
+     - 0 in the router
+     - 34,977 top cells, 5,876 of them hold cells

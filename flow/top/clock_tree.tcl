@@ -161,27 +161,47 @@ foreach trunk {core test} clock {core_clk test_clk} y $trunk_y {
   dict set centres $trunk $root
 }
 
-# Gates of up to TOP_GATE_DIRECT registers take TOP_GATE_MASTER and drive
-# them with no tree of their own. The gates of a region then hang on a
-# spine chain of their own, whose length sets their registers at the
-# partitions' depth like any other chain's.
+# Gates of up to TOP_GATE_DIRECT registers stand at their registers'
+# centre and drive them through one TOP_GATE_BUFFER, with no tree of their
+# own. The gates of a region then hang on a spine chain of their own, whose
+# length sets their registers at the partitions' depth like any other
+# chain's. Driven directly, an ICGx4 left 184 ps of slew at TT on 24
+# aligner flops (run top-shallow).
 set direct_limit [env_or TOP_GATE_DIRECT 0]
 set ::direct_gates {}
 if {$direct_limit > 0} {
-  set gate_master [$db findMaster $::env(TOP_GATE_MASTER)]
-  if {$gate_master eq "NULL"} { error "clock_tree.tcl: no master $::env(TOP_GATE_MASTER)" }
+  set drive_master [$db findMaster $::env(TOP_GATE_BUFFER)]
+  if {$drive_master eq "NULL"} { error "clock_tree.tcl: no master $::env(TOP_GATE_BUFFER)" }
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] ||
         [string match u_test_control/* [string map {\\ ""} [$inst getName]]]} continue
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
-    set sinks [expr {[llength [$gated getITerms]] - 1}]
-    if {$sinks <= $direct_limit} {
-      $inst swapMaster $gate_master
-      lappend ::direct_gates $inst
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] lx ly
+      set sum_x [expr {$sum_x + $lx}]
+      set sum_y [expr {$sum_y + $ly}]
     }
+    if {![llength $loads] || [llength $loads] > $direct_limit} continue
+    set x [to_microns [expr {$sum_x / [llength $loads]}]]
+    set y [to_microns [expr {$sum_y / [llength $loads]}]]
+    set index [llength $::direct_gates]
+    place_at $inst $x $y
+    set drive [odb::dbInst_create $block $drive_master gate_drive_$index]
+    place_at $drive $x $y
+    set driven [odb::dbNet_create $block gate_drive_${index}_net]
+    $driven setSigType CLOCK
+    move_loads $loads $driven
+    [$drive findITerm A] connect $gated
+    [$drive findITerm Y] connect $driven
+    lappend ::direct_gates $inst
   }
-  puts "clock_tree.tcl: [llength $::direct_gates] gates of up to $direct_limit registers as [$gate_master getName], driving them directly"
+  puts "clock_tree.tcl: [llength $::direct_gates] gates of up to $direct_limit registers at their registers' centre, each driving them through one [$drive_master getName]"
 }
 
 # group gates, muxes and roots at their taps

@@ -106,7 +106,8 @@ export SLEW_MARGIN = 30
 # Release 1.1 distribution (variant shallow): trunks in the spine's first
 # rows at double spacing, the port nets guided up M7, partitions on their
 # group root, shallower leaf trees of stronger buffers, and gates of up to
-# 32 registers driving them directly as ICGx4 at their branch's depth.
+# 32 registers at their registers' centre, each driving them through one
+# BUFx8 and hanging on a chain of its region's gates.
 ifeq ($(FLOW_VARIANT),shallow)
 export TOP_TRUNK_Y = bottom
 export TOP_SELECT_EARLY = 1
@@ -116,7 +117,7 @@ export TOP_PARTITION_CHAIN = 0
 export TOP_FAR_CHAIN = 150
 export TOP_CLOCK_REPEAT = 75
 export TOP_GATE_DIRECT = 32
-export TOP_GATE_MASTER = ICGx4_ASAP7_75t_L
+export TOP_GATE_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40

@@ -2,6 +2,29 @@ source [file join [file dirname [info script]] legalize.tcl]
 source [file join [file dirname [info script]] balance.tcl]
 set block [ord::get_db_block]
 
+# The tree step's clock-net repair puts a buffer at the far end of the
+# core_clk and hclk climbs, next to their first buffers, which adds a
+# stage and shortens nothing. It goes, and the port nets stay whole.
+# remove_buffers with no name would strip every buffer, the tree too.
+if {[info exists ::env(TOP_CLOCK_NDR)] && $::env(TOP_CLOCK_NDR)} {
+  set port_buffers {}
+  foreach port {core_clk test_clk hclk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![string match clock_* [$inst getName]]} {
+        lappend port_buffers [$inst getName]
+      }
+    }
+  }
+  if {[llength $port_buffers]} {
+    remove_buffers {*}$port_buffers
+    puts "post_cts.tcl: $port_buffers taken off the port nets"
+  }
+  foreach port {core_clk test_clk hclk} {
+    [[$block findBTerm $port] getNet] setDoNotTouch 1
+  }
+}
+
 # With scan_mode unbuffered, its slew of over 3 ns reaches the clock muxes
 # and the arrivals that the chains are balanced on. TOP_SELECT_EARLY
 # buffers the select nets first.

@@ -1,0 +1,131 @@
+top-shallow
+===========
+
+First run of the top's release 1.1 clock distribution (flow variant
+``shallow``, commit f1e4f96) from the placed database of release 1.0's
+flow, which the new variant shares up to placement. ``make top-cts
+top-route FLOW_VARIANT=shallow TOP_CORES=6``, beside the rebuild of
+release 1.0, then the clock report and the hold census on the routed
+database (``5_route.odb`` before the routed ECO stage, extracted by the
+report, the partition from its whole sign-off run). The run stopped
+there, since the clock targets were not met.
+
+Changes against release 1.0 (specification, Clock distribution): the
+trunks in the spine's first rows, every distribution net and the port
+nets at double spacing, the port nets guided up M7, a repeater every 75 um
+(so one in each trunk half and none between quarter and tap), partitions
+on their group root, the select nets of the clock muxes buffered before
+the chains are balanced, leaves of ``BUFx16f`` in clusters of 24 within
+40 um, the aligner's 128 queue-entry gates as ``ICGx4`` driving their 24
+flops directly on a chain of their own in each region, and a root of its
+own at the mux for a chain that starts more than 150 um from its tap.
+
+Tree step
+---------
+
+Placement trials of the tree step on the same database (no repair)
+showed why release 1.0's partitions carried chain stages. With
+``scan_mode`` unbuffered, its slew of over 3 ns reached the clock muxes,
+and the balancing rounds read the partitions about 70 ps later than the
+routed layout does. Two spine chains then set the partition chain for all
+four groups: group 2's 96 registers in region 0, 270 um from their tap
+(56.6 ps later than the partitions at SS), and group 3's aligner region,
+whose gated entries sat one gate delay below the free leaves (45.1 ps).
+Their own root at the mux and the chain of gates took them to 36.9 and
+17.0 ps, and one partition chain stage remained.
+
+::
+
+  round 1: group 2 partitions SS 489.0 FF 322.9
+  round 1: clock_spine_2_0_chain, 96 registers, SS 525.9 FF 364.4, offset SS -36.9 FF -41.5
+  round 1: clock_spine_3_2g_chain, 1560 registers, SS 503.6 FF 337.5, offset SS -17.0 FF -16.2
+  round 1: clock_partition_0_chain +1 stages
+
+Hold repair after the tree placed 3,936 flow cells and the test modes'
+stage 547 (release 1.0: 4,667 and 600), with setup at -0.7 ps on the
+placement's estimate. Global-route repair added 1,393 more, and detailed
+routing ended with 0 violations after 88 minutes on 6 threads.
+
+Clock report
+------------
+
+``scripts/clock_report --partition-variant clocked --top-variant shallow``:
+
+==============================================  ======  =======  =============  =============
+target                                          corner  limit    release 1.0    top-shallow
+==============================================  ======  =======  =============  =============
+core_clk at the partition clock pins            SS      250 ps   339.1 ps       276.8 ps
+mean register arrival                           SS      600 ps   532.5 ps       470.9 ps
+port-path registers from that mean              SS      20 ps    48.0 ps        13.7 ps
+port-path registers from that mean              FF      20 ps    29.6 ps        11.9 ps
+skew inside a group (worst group), all modes    TT      40 ps    107.8 ps       79.9 ps
+capture group means apart                       SS      20 ps    24.7 ps        12.6 ps
+capture group means apart                       FF      20 ps    15.5 ps        5.1 ps
+clock-pin slew, register pins                   TT      60 ps    45.7 ps        184.8 ps
+clock-pin slew, network pins                    TT      60 ps    64.2 ps        95.6 ps
+==============================================  ======  =======  =============  =============
+
+Skew inside groups 0 to 3 at TT is 51.0, 51.2, 53.1 and 79.9 ps (release
+1.0: 65.0, 42.7, 37.0 and 107.8 ps).
+
+* The partition pins moved 62 ps earlier: the partition chain lost two of
+  its three stages and each trunk half one repeater. The port net still
+  takes 46.3 ps at SS and ``wire5613``, a ``BUFx12f`` that the tree step's
+  clock-net repair put at the far end of the climb, another 22.6 ps, so
+  276.8 ps remain. The port nets are now held whole (``setDoNotTouch``).
+* The gates driving 24 flops directly broke the slew target: 3,061
+  register pins over 60 ps at TT, up to 184.8 ps, and the gates' own
+  outputs up to 95.6 ps. Their chain sets their mean right, but the flops'
+  slew spreads their arrivals. Each gate now drives its flops through one
+  ``BUFx8`` at their centre.
+* The partition's own tree spans 35 ps at TT (357 to 393 ps on this
+  layout), so a group meets 40 ps only if its spine registers lie inside
+  that window. The spine registers of groups 0 and 1 sat 341 to 369 ps,
+  about 12 ps early, since the chains are balanced on the placement's
+  estimate at SS and FF.
+* The 32 network pins of the partition's own tree over 60 ps (run
+  clock-baseline) stand as before.
+
+Hold and delay cells
+--------------------
+
+``scripts/hold_census --top-stage 5_route``, against release 1.0's
+routed database (run clock-baseline):
+
+================  ===========  ===========  ==============================
+class             release 1.0  top-shallow  worst-path skew, median / max
+================  ===========  ===========  ==============================
+inside a group    3,950        3,827        26.4 / 77.5 ps (42.5 / 114.6)
+between groups    315          577          62.3 / 88.2 ps (68.8 / 101.0)
+into partitions   2            4            134.5 ps (142.5)
+ports             1,239        1,347        57.7 / 63.3 ps (42.9 / 46.5)
+test modes        145          121          
+all               5,651        5,876        
+clock tree cells  1,267        671          
+================  ===========  ===========  ==============================
+
+Inside a group, 3,721 of the cells sit on scan-in pins, mostly of the
+aligner's entries, whose flops' slews spread their arrivals. Between
+groups the uncommon latency fell from about 270 to 216 ps at launch, but
+the trees of the four groups lie further apart (62 ps median skew), since
+group 2's far chain and the gate chains end at other depths than the
+free leaves. Setup was not read on this database, and the routed ECO
+stage, finish and sign-off were not run.
+
+After the run
+-------------
+
+Two fixes followed, tried on the placed database through the tree step
+and the chain balance only (no repair, no routing):
+
+* Each aligner gate stands at its 24 flops' centre and drives them
+  through one ``BUFx8``. The gate chains then end one level deeper: group
+  3's region-2 gate chain read 32.2 ps later than the partitions at SS
+  (17.0 ps with the gates driving directly), so with group 2's far chain
+  (36.9 ps) it still calls for one partition chain stage.
+* The tree step's clock-net repair buffer on the ``core_clk`` and
+  ``hclk`` port nets (``wire5613``, ``wire5614``) is taken off after the
+  tree (``remove_buffers``), and the port nets are then held whole.
+
+The flow was started again from placement with both fixes; its records
+follow in this file once it is routed and measured.
