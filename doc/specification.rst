@@ -399,7 +399,10 @@ to its first buffer in the spine's first rows above the macro halo. The
 climb runs on M7 between the supply straps, at double spacing, and steps
 up to M7 at the pin. Its far end is set by the driver outside the block,
 ``BUFx4`` in the constraints, so the port net is reported per corner but
-not judged against the transition target.
+not judged against the transition target. The tree step's clock-net
+repair puts a buffer at the far end of a climb, next to the first buffer,
+which adds a stage and shortens nothing, so it is taken off after the
+tree and the port nets are held whole.
 
 Each of ``core_clk`` and ``test_clk`` has a trunk of two SLVT ``BUFx24``
 stages in the spine's first rows. The centre buffer, the first buffer of
