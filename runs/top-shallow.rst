@@ -127,5 +127,21 @@ and the chain balance only (no repair, no routing):
   ``hclk`` port nets (``wire5613``, ``wire5614``) is taken off after the
   tree (``remove_buffers``), and the port nets are then held whole.
 
-The flow was started again from placement with both fixes; its records
-follow in this file once it is routed and measured.
+The tree step was then run again with both fixes (``make top-cts
+FLOW_VARIANT=shallow TOP_CORES=6``). The tree-step census, without
+parasitics, against release 1.0's and this run's first tree step:
+
+================  ===========  =========  ===========
+class             release 1.0  first run  second run
+================  ===========  =========  ===========
+inside a group    3,568        2,627      2,294
+between groups    314          386        349
+ports             1,240        1,349      1,349
+test modes        145          121        121
+all               5,267        4,483      4,113
+clock tree cells  1,267        671        795
+================  ===========  =========  ===========
+
+Inside a group the median skew of the paths that the cells serve fell
+from 36.3 ps (release 1.0) to 11.1 ps, and most of the cells left are on
+scan-in links (2,229). The second run has not been routed or measured.
