@@ -207,3 +207,12 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 0
      - 0 in the router
      - 34,977 top cells, 5,876 of them hold cells
+   * - `top-shallow <top-shallow.rst>`_ (shallow, second run)
+     - top
+     - global route with each aligner gate behind one BUFx8 and the port nets whole: 4,113 hold cells at the tree step (release 1.0: 5,267)
+     - +1 (global route estimate)
+     - n/a
+     - +4.8 (global route estimate)
+     - 0
+     - n/a
+     - 33,128 top cells at the tree step

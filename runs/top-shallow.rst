@@ -144,4 +144,10 @@ clock tree cells  1,267        671        795
 
 Inside a group the median skew of the paths that the cells serve fell
 from 36.3 ps (release 1.0) to 11.1 ps, and most of the cells left are on
-scan-in links (2,229). The second run has not been routed or measured.
+scan-in links (2,229). Global route of the second run ended without
+overflow. Its repair met setup on the global route's estimate (+0.001 ns)
+and left hold at +4.8 ps against the 10 ps margin, after 540 endpoints
+with hold misses, against 1,352 in the first run. Counted by top-level
+name, 4,441 hold and delay cells stand after global route, against 5,123
+in release 1.0's database at the same stage. The second run has not been
+routed in detail or measured by the clock report.
