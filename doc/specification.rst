@@ -396,11 +396,11 @@ At the top, ``core_clk``, ``test_clk`` and ``hclk`` enter at the south end
 of the middle channel on M5, 1.5 um either side of its centre and 4.5 um
 east of it. The channel holds no rows, so each port net climbs about 160 um
 to its first buffer in the spine's first rows above the macro halo. The
-climb runs on M7 between the supply straps, 0.16 um wide (the second width
-of M7's width table, five times the minimum, for about a fifth of the
-resistance) with 0.128 um to its neighbours, and steps up to M7 at the
-pin. At the minimum width the climb alone took 46 ps at SS (run
-top-shallow). Its far end is set by the driver outside the block,
+climb runs on M7 between the supply straps at the minimum width and double
+spacing, and steps up to M7 at the pin. It takes about 46 ps at SS (run
+top-shallow). A climb drawn 0.16 um wide (third run) gained nothing there,
+since the kit's extraction rules, which the flow and sign-off read, give
+each layer one width. Its far end is set by the driver outside the block,
 ``BUFx4`` in the constraints, so the port net is reported per corner but
 not judged against the transition target. The tree step's clock-net
 repair puts a buffer at the far end of a climb, next to the first buffer,
@@ -422,17 +422,22 @@ each spine region that holds registers of the group, starting at their
 centre.
 
 The tree builder builds the leaf trees below the spine chains with LVT
-``BUFx16f`` buffers, in clusters of at most 24 sinks within 40 um. A clock
-gate of the spine that drives at most 32 registers (the output aligner's
-128 queue entries) stands at its registers' centre and drives them through
-one LVT ``BUFx8`` beside it, with no tree of its own. The gates of a region
-hang on a spine chain of their own, so that the chain's length sets their registers at the partitions'
-depth like any other chain's. A larger gated branch (the aligned word, the
-two output banks, the sequence generators' state and the ingress head) has
-a tree of its own, and its gate's clock pin moves up its region's tree to
-the net whose arrival at SS is nearest the region's free registers less
-the branch's own delay. A spine chain that starts more than 150 um from its
-tap has a root of its own at the mux.
+``BUFx16f`` buffers, in clusters of at most 24 sinks within 40 um. A
+buffer of the tree builder that drives more than 10 other clock buffers
+gets a twin of the same cell, and each takes the half of its loads on its
+side of their median, standing at that half's centre. A clock gate of the
+spine that drives at most 32 registers (the output aligner's 128 queue
+entries) stands at its registers' centre and drives them with no tree of
+its own: its registers are split in two at the median of their wider side
+until no part spreads more than 30 um on either side, each part gets an
+LVT ``BUFx16f`` at its centre, and a gate with more than one part is an
+``ICGx2``. The gates of a region hang on a spine chain of their own, so
+that the chain's length sets their registers at the partitions' depth like
+any other chain's. A larger gated branch (the aligned word, the two output
+banks, the sequence generators' state and the ingress head and spare
+words) has a tree of its own and a spine chain of its own, so that the
+chain balance sets its depth too. A spine chain that starts more than
+150 um from its tap has a root of its own at the mux.
 
 The hclk port climbs to its own first buffer and runs to its test mux at
 tap 1, where it shares group 1's ICG, and the mux's root reaches the
@@ -453,6 +458,17 @@ to ``BUFx24``, alone or behind one ``BUFx2`` or ``BUFx4f``, that brings its
 registers' mean nearest that aim at both corners without more than 60 ps
 of slew at SS at the pins that it drives. The flow builds all of this by
 script from the floorplan, finding every object by query.
+
+The placement's and global route's estimates miss the clock nets' slew
+badly (24.7 ps at SS against 123.6 ps at TT after routing at one aligner
+entry of the third run), and the flow's two-corner timing passes no clock
+edge through a gate whose enable is not known. So the routed ECO stage
+times the top's clock cells once more, at TT with the gates' clock arcs
+unconditional and the flow's own extraction, as sign-off does: each clock
+cell with a load over 54 ps takes the next stronger cell of its kind, for
+up to four passes, and a buffer still over at its strongest cell, held
+back by its wires, gets a twin for half of its loads, whose nets the stage
+routes anew.
 
 Every south-edge signal pin but the clocks is on M7 under a partition of
 the south row, between the M7 supply straps: each chain's pins under its

@@ -77,8 +77,10 @@ top-hold:
 # wire-load estimates (EST-0027), and setup ended at -72.6 ps with 75 slew
 # misses up to 0.65 ns.
 top-eco:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/clock_slew_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_slew \
+		ECO_SOURCE=5_3_fillcell ECO_CLOCK_SWAPS=$(TOP_RESULTS)/clock_slew.swaps
 	$(MAKE) top-hold ECO_SOURCE=5_3_fillcell ECO_TARGET=5_route ECO_STEP=5_4 HOLD_SLACK_MARGIN=3 ECO_PORT_MARGIN=15 ECO_SETUP_MARGIN=5 \
-		ECO_SLEW_MARGIN=10 ECO_SLEW_LIMIT=320
+		ECO_SLEW_MARGIN=10 ECO_SLEW_LIMIT=320 ECO_CLOCK_SWAPS=$(TOP_RESULTS)/clock_slew.swaps
 
 top-route:
 	$(TOP_ORFS) route

@@ -347,3 +347,88 @@ word's and the gold generators' gates on chains of their own, like the
 aligner entries', so that the balance sets their depth; an aligner entry
 whose flops spread beyond a cluster's 40 um driven through two buffers;
 and the climbs back at the minimum width, which the extraction can judge.
+
+Fourth run
+----------
+
+``make top-cts top-route top-eco top-finish FLOW_VARIANT=shallow`` at 8
+threads from the same placed database, with four changes against the
+third run, each from a cause read above:
+
+* The select nets: the case analysis on ``scan_mode`` and
+  ``scan_divider_enable`` is lifted again before the design repair of
+  ``case_nets.tcl`` (commit 443cd2d).
+* Each gate with a tree of its own (the aligned word, the two output
+  banks, the four sequence generators' state and the ingress head and
+  spare words: nine gates) hangs on a spine chain of its own
+  (``clock_spine_G_Rk*``), so that the chain balance and the trim set its
+  registers' depth like any other chain's (``TOP_GATE_CHAINS``).
+* The aligner's queue-entry gates split their flops in two at the median
+  of their wider side until no part spreads over 30 um, and drive each
+  part through an LVT ``BUFx16f`` at its centre, the gate an ``ICGx2``
+  where there is more than one part (``TOP_GATE_SPAN``,
+  ``TOP_GATE_BUFFER``, ``TOP_GATE_MASTER``): all 128 gates split, into 282
+  parts.
+* A buffer of the tree builder that drives more than 10 other clock
+  buffers gets a twin of the same cell, each driving the half of the loads
+  on its side of their median (``split_clock_branches`` in
+  flow/top/balance.tcl, ``TOP_CTS_SPLIT_FANOUT``): 8 branches split.
+* The climbs are back at the minimum width (``TOP_PORT_WIDTH`` unset).
+  Sign-off (signoff 1.6d) extracted the third run's wide ``core_clk`` climb
+  again at 16.2 fF and 2,190 ohm with its vias, as at the minimum width
+  (``signoff run ... --only parasitics`` on the third run's layout). A wide
+  clock wire therefore buys nothing that either extraction can see, the
+  variant draws none, and the tool row for it leaves signoff/pending.
+
+
+At the tree step all 128 aligner gates split, into 282 parts; 8 branches
+of the tree builder split; the nine larger gates each took a chain, of
+which the balance's four rounds and the trim then set the length. Every
+chain lay within 11.3 ps of its aim at SS and FF after the trim (the two
+output banks' chains 10.7 and 11.3 ps, their SS and FF offsets of
+opposite sign), and no partition chain stage was left::
+
+  round 4: clock_spine_3_2k0_chain, 194 registers, SS 531.4 FF 351.0, offset SS 0.6 FF -3.5
+  trim: clock_spine_3_2k0_chain, BUFx10_ASAP7_75t_L (was BUFx12_ASAP7_75t_L), 2.2 ps off
+  trim: clock_spine_3_3k1_chain, BUFx24_ASAP7_75t_L (was BUFx12_ASAP7_75t_L), 11.3 ps off
+  post_cts.tcl: 23 chains trimmed
+
+The tree step's hold repair placed 815 cells and the test modes' stage
+461 on 350 pins (third run: 60 and 615), with setup at -1.5 ps and hold
++7.3 ps on the placement's estimate. Global route: no overflow,
+633,604 um, repair to setup +0.2 ps and hold -1.6 ps at
+``u_output_aligner/g_read[3].u_slice/out`` with 476 hold cells.
+Detailed route: 0 violations after 85 minutes (05:11 to 06:36 UTC).
+
+Clock slew on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before routing, a reading of every clock pin's slew on the global
+route's database (placement parasitics, both corners) showed the aligner
+gates' outputs at up to 68.5 ps at SS, and the same reading of the third
+run's database had given 24.7 ps at the aligner entry that sign-off read
+at 123.6 ps at TT. Two causes, found on the third run's routed database:
+
+* The flow reads the kit's clock gates with their condition on the clock
+  arc (``when : "(ENA) + (!ENA * SE)"``). With ENA unknown, OpenSTA passes
+  no clock edge through the gate, so the flow's timing of the third run's
+  routed database gave at most 41 ps below every aligner gate. Sign-off
+  reads a copy of the libraries without that condition. One session with
+  the typical libraries, the condition taken out and the flow's own
+  extraction read 123.6 ps at ``g_stream[6].g_entry[3].word[22]``, as
+  sign-off did.
+* Those nets' slew is set by their wires: a stronger cell took that
+  entry's ``BUFx8`` from 123.6 to 115.4 ps at ``BUFx16f``, and the leaf
+  drivers of group 0 from 85.1 to 82.3 ps at ``BUFx24``.
+
+The routed ECO stage therefore begins with one such session
+(flow/top/clock_slew_eco.tcl, ``ECO_CLOCK_SLEW = 54`` ps at TT, 10% under
+the target): every clock cell of the top with a load over the limit takes
+the next stronger cell of its kind, for up to four passes with the nets
+extracted again; a tree or drive buffer still over at its strongest cell
+gets a twin for half of its loads, and a gate still over a buffer at its
+output (``ECO_CLOCK_BUFFER``), whose nets the stage routes anew. The
+distribution's own cells keep their shape. The ECO stage makes the
+changes with its other resizing. A first try stopped at once: the swap
+file was written as plain text, and reading it back as a Tcl list took
+the escapes out of ``g_bank\[0\]``; the file is now written as lists.

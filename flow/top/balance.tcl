@@ -1,4 +1,5 @@
 set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] clock_slew.tcl]
 set ::chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 source /opt/signoff/sdc.tcl
 
@@ -50,7 +51,7 @@ proc mean_arrival {pins clock} {
 proc spine_chains {group} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^(clock_spine_${group}_\\d+g?_chain)_0\$" [$inst getName] -> prefix]} { lappend found $prefix }
+    if {[regexp "^(clock_spine_${group}_\\d+(?:g|k\\d+)?_chain)_0\$" [$inst getName] -> prefix]} { lappend found $prefix }
   }
   if {![llength $found]} { error "balance.tcl: no spine chain for group $group" }
   return [lsort $found]
@@ -360,4 +361,32 @@ proc remove_trim {last trim} {
   odb::dbInst_destroy $trim
   odb::dbNet_destroy $net
   [$last findITerm A] connect $input
+}
+
+# Branch split: a buffer of the tree builder that drives more than
+# max_fanout other clock buffers is joined by a twin of the same cell,
+# and the two take one half each of its loads, split at the median of the
+# loads' wider side, each buffer at the centre of its half. Buffers of
+# the tree builder with 13 or 14 leaf buffers over about 45 x 20 um read
+# 66 to 85 ps at TT at their loads after routing, and none with 11 or
+# fewer read more than 53 (run top-shallow, third run).
+proc split_clock_branches {max_fanout} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^clkbuf_\d+_} $name] || [string match clkbuf_leaf_* $name]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set loads {}; break }
+      lappend loads $iterm
+    }
+    if {[llength $loads] <= $max_fanout} continue
+    split_clock_cell $inst
+    incr split
+  }
+  return $split
 }

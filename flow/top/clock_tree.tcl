@@ -162,46 +162,92 @@ foreach trunk {core test} clock {core_clk test_clk} y $trunk_y {
 }
 
 # Gates of up to TOP_GATE_DIRECT registers stand at their registers'
-# centre and drive them through one TOP_GATE_BUFFER, with no tree of their
+# centre and drive them through TOP_GATE_BUFFER, with no tree of their
 # own. The gates of a region then hang on a spine chain of their own, whose
 # length sets their registers at the partitions' depth like any other
 # chain's. Driven directly, an ICGx4 left 184 ps of slew at TT on 24
-# aligner flops (run top-shallow).
+# aligner flops (run top-shallow). Registers that spread further than
+# TOP_GATE_SPAN um on either side are split in two at the median of that
+# side, until no part does, and each part gets a buffer at its centre:
+# one BUFx8 on 24 flops over 44 x 25 um read 123.6 ps at TT, and every
+# aligner entry spread over 38 to 61 um (run top-shallow, third run). A
+# gate that drives more than one buffer takes TOP_GATE_MASTER.
+proc split_loads {loads span} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] lx ly
+    lappend xs $lx
+    lappend ys $ly
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || max($width, $height) <= [ord::microns_to_dbu $span]} { return [list $loads] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] { lappend sorted [lindex $pair 1] }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $span] [split_loads [lrange $sorted $half end] $span]]
+}
+
+proc centre_of {loads} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] lx ly
+    set sum_x [expr {$sum_x + $lx}]
+    set sum_y [expr {$sum_y + $ly}]
+  }
+  return [list [to_microns [expr {$sum_x / [llength $loads]}]] [to_microns [expr {$sum_y / [llength $loads]}]]]
+}
+
 set direct_limit [env_or TOP_GATE_DIRECT 0]
 set ::direct_gates {}
 if {$direct_limit > 0} {
   set drive_master [$db findMaster $::env(TOP_GATE_BUFFER)]
   if {$drive_master eq "NULL"} { error "clock_tree.tcl: no master $::env(TOP_GATE_BUFFER)" }
+  set gate_span [env_or TOP_GATE_SPAN 1e9]
+  set strong_gate [$db findMaster [env_or TOP_GATE_MASTER ICGx1_ASAP7_75t_R]]
+  if {$strong_gate eq "NULL"} { error "clock_tree.tcl: no master [env_or TOP_GATE_MASTER ICGx1_ASAP7_75t_R]" }
+  set drives 0
+  set split 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] ||
         [string match u_test_control/* [string map {\\ ""} [$inst getName]]]} continue
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
     set loads {}
-    set sum_x 0.0
-    set sum_y 0.0
     foreach iterm [$gated getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lappend loads $iterm
-      lassign [[$iterm getInst] getLocation] lx ly
-      set sum_x [expr {$sum_x + $lx}]
-      set sum_y [expr {$sum_y + $ly}]
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
     }
     if {![llength $loads] || [llength $loads] > $direct_limit} continue
-    set x [to_microns [expr {$sum_x / [llength $loads]}]]
-    set y [to_microns [expr {$sum_y / [llength $loads]}]]
     set index [llength $::direct_gates]
-    place_at $inst $x $y
-    set drive [odb::dbInst_create $block $drive_master gate_drive_$index]
-    place_at $drive $x $y
-    set driven [odb::dbNet_create $block gate_drive_${index}_net]
-    $driven setSigType CLOCK
-    move_loads $loads $driven
-    [$drive findITerm A] connect $gated
-    [$drive findITerm Y] connect $driven
+    place_at $inst {*}[centre_of $loads]
+    set parts [split_loads $loads $gate_span]
+    if {[llength $parts] > 1} {
+      $inst swapMaster $strong_gate
+      incr split
+    }
+    set part 0
+    foreach part_loads $parts {
+      set name [expr {$part == 0 ? "gate_drive_$index" : "gate_drive_${index}_$part"}]
+      set drive [odb::dbInst_create $block $drive_master $name]
+      place_at $drive {*}[centre_of $part_loads]
+      set driven [odb::dbNet_create $block ${name}_net]
+      $driven setSigType CLOCK
+      move_loads $part_loads $driven
+      [$drive findITerm A] connect $gated
+      [$drive findITerm Y] connect $driven
+      incr part
+      incr drives
+    }
     lappend ::direct_gates $inst
   }
-  puts "clock_tree.tcl: [llength $::direct_gates] gates of up to $direct_limit registers at their registers' centre, each driving them through one [$drive_master getName]"
+  puts "clock_tree.tcl: [llength $::direct_gates] gates of up to $direct_limit registers at their registers' centre, driving them through $drives [$drive_master getName], $split of them split at $gate_span um and made [$strong_gate getName]"
 }
 
 # group gates, muxes and roots at their taps
@@ -247,12 +293,23 @@ for {set group 0} {$group < 4} {incr group} {
   # Each spine region that holds registers of the group gets a chain of
   # its own, starting at their centre, so that every leaf cluster stays in
   # one region.
+  # Direct gates share a chain of their region (suffix g). A gate with a
+  # tree of its own takes a chain of its own (suffix k and a number), so
+  # that the chain balance sets its registers' depth: hung on its region's
+  # chain, the output aligner's aligned-word gate left 194 registers 53 ps
+  # before their group's mean at TT (run top-shallow, third run).
   set by_region {}
+  set own 0
   foreach iterm $spine_loads {
     lassign [[$iterm getInst] getLocation] lx ly
     set lx [to_microns $lx]
     set region [expr {$lx < $west ? 0 : ($lx < $centre ? 1 : ($lx < $east ? 2 : 3))}]
-    if {[$iterm getInst] in $::direct_gates} { append region g }
+    if {[$iterm getInst] in $::direct_gates} {
+      append region g
+    } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [env_or TOP_GATE_CHAINS 0]} {
+      append region k$own
+      incr own
+    }
     dict lappend by_region $region $iterm
   }
   dict for {region iterms} $by_region {
@@ -350,6 +407,10 @@ if {[env_or TOP_CLOCK_NDR 0]} {
   # The climbs on M7 wide as well (TOP_PORT_WIDTH, um, one of M7's widths
   # in the technology's width table), which cuts their resistance about
   # fivefold at 0.16 um; on M7 the spacing is then two track pitches.
+  # The variant shallow leaves it unset: the kit's extraction rules hold
+  # one width a layer, so the flow and sign-off extract a wide climb at
+  # the minimum width's resistance (2,011 ohm on core_clk in the third
+  # run, 2,190 ohm with vias when sign-off extracted it again).
   set port_ndr clock_spaced
   if {[env_or TOP_PORT_WIDTH 0] > 0} {
     create_ndr -name clock_port_wide -spacing "M1:M6 *2 M7 0.128" -width "M1:M6 *1 M7 $::env(TOP_PORT_WIDTH)"

@@ -105,9 +105,10 @@ export SLEW_MARGIN = 30
 
 # Release 1.1 distribution (variant shallow): trunks in the spine's first
 # rows at double spacing, the port nets guided up M7, partitions on their
-# group root, shallower leaf trees of stronger buffers, and gates of up to
-# 32 registers at their registers' centre, each driving them through one
-# BUFx8 and hanging on a chain of its region's gates.
+# group root, shallower leaf trees of stronger buffers whose wide branches
+# are split, gates of up to 32 registers at their registers' centre, each
+# driving them through a BUFx16f for every 30 um part and hanging on a
+# chain of its region's gates, and each larger gate on a chain of its own.
 ifeq ($(FLOW_VARIANT),shallow)
 export TOP_TRUNK_Y = bottom
 export TOP_SELECT_EARLY = 1
@@ -117,16 +118,22 @@ export TOP_PARTITION_CHAIN = 0
 export TOP_FAR_CHAIN = 150
 export TOP_CLOCK_REPEAT = 75
 export TOP_GATE_DIRECT = 32
-export TOP_GATE_BUFFER = BUFx8_ASAP7_75t_L
+export TOP_GATE_BUFFER = BUFx16f_ASAP7_75t_L
+export TOP_GATE_SPAN = 30
+export TOP_GATE_MASTER = ICGx2_ASAP7_75t_R
+export TOP_GATE_CHAINS = 1
+export TOP_CTS_SPLIT_FANOUT = 10
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
-export TOP_PORT_WIDTH = 0.16
 export TOP_BALANCE_LEAD = 15 10
 export TOP_CHAIN_TRIM = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/hold_dump.tcl
 export TOP_CHAIN_TRIM_DELAY = BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export TOP_CHAIN_TRIM_SLEW = 60
+# routed ECO: clock cells over 54 ps at TT at their loads take a stronger cell
+export ECO_CLOCK_SLEW = 54
+export ECO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
 endif
 
 # routing

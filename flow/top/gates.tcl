@@ -126,7 +126,7 @@ proc raise_late_gates {clock slack} {
 proc nets_of_chains {} {
   set last {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(clock_spine_\d+_\d+g?_chain)_(\d+)$} [$inst getName] -> prefix stage]} {
+    if {[regexp {^(clock_spine_\d+_\d+(?:g|k\d+)?_chain)_(\d+)$} [$inst getName] -> prefix stage]} {
       if {![dict exists $last $prefix] || [lindex [dict get $last $prefix] 0] < $stage} {
         dict set last $prefix [list $stage $inst]
       }

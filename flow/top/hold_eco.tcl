@@ -37,6 +37,47 @@ if {$routed} {
   global_route -start_incremental
 }
 
+# Clock cells that the typical-corner session found over the transition
+# target (clock_slew_eco.tcl) take their stronger cells first, and their
+# nets are extracted again, since a replaced cell's nets lose their
+# parasitics in the timer.
+if {$routed && [info exists ::env(ECO_CLOCK_SWAPS)] && $::env(ECO_CLOCK_SWAPS) ne ""} {
+  source [file join [file dirname [info script]] clock_slew.tcl]
+  set in [open $::env(ECO_CLOCK_SWAPS)]
+  set clock_swaps 0
+  set clock_splits 0
+  while {[gets $in line] >= 0} {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "hold_eco: clock swap $line names no cell" }
+    if {$master_name eq "split"} {
+      # the twin is new and the cell moves, so both are legalised below
+      dict unset masters $name
+      split_clock_cell $inst
+      incr clock_splits
+      continue
+    }
+    if {$master_name eq "buffer"} {
+      buffer_clock_gate $inst $::env(ECO_CLOCK_BUFFER)
+      incr clock_splits
+      continue
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "hold_eco: clock swap $line names no master" }
+    $inst swapMaster $master
+    # the distribution's cells are FIRM, which legalisation would not move
+    $inst setPlacementStatus PLACED
+    incr clock_swaps
+  }
+  close $in
+  puts "hold_eco: $clock_swaps clock cells resized and $clock_splits split or buffered for clock slew"
+  if {$clock_swaps + $clock_splits > 0} {
+    routed_parasitics $::env(RESULTS_DIR)/$::env(ECO_TARGET)_eco.spef
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+  }
+}
+
 # The last setup misses of func at SS on the routed database, by sizing
 # and threshold swaps alone: a resized cell keeps its nets, so their
 # extracted parasitics stay valid, where a new buffer's net would be timed

@@ -35,6 +35,11 @@ if {[info exists ::env(TOP_SELECT_EARLY)] && $::env(TOP_SELECT_EARLY)} {
   }
 }
 
+# wide branches of the tree builder split before any balance
+if {[info exists ::env(TOP_CTS_SPLIT_FANOUT)] && $::env(TOP_CTS_SPLIT_FANOUT) > 0} {
+  puts "post_cts.tcl: [split_clock_branches $::env(TOP_CTS_SPLIT_FANOUT)] branches of more than $::env(TOP_CTS_SPLIT_FANOUT) clock buffers split"
+}
+
 # gated branches first, since they move the region means that the chains
 # are set to
 if {[info exists ::env(TOP_GATE_DIRECT)] && $::env(TOP_GATE_DIRECT) > 0} {
