@@ -379,14 +379,15 @@ from the review of the release 1.1 plan for the top's clock distribution.
        flop pins.
      - high
      - A gate of up to 32 registers stands at their centre and drives
-       them through one ``BUFx8``, and the gates of a region hang on a
-       spine chain of their own, whose length is set like the others from the measured
-       arrivals. A larger gated branch moves up its region's tree by its
-       own delay (flow/top/gates.tcl).
+       them through a ``BUFx16f`` for each part of at most 30 um, and the
+       gates of a region hang on a spine chain of their own, whose length
+       is set like the others from the measured arrivals. A larger gated
+       branch has a chain of its own (flow/top/clock_tree.tcl).
      - Clock report, skew per group at TT in func, shift and capture.
-       Run top-shallow, third run: groups 1 and 2 at 35.7 and 35.5 ps;
-       groups 0 and 3 at 47.8 and 80.1 ps, each held early by a larger
-       gated branch outside the chain balance (open).
+       Run top-shallow, fourth run: groups 0 to 2 at 35.2, 35.6 and
+       37.5 ps; group 3 at 48.5 ps, its output banks made early by the
+       routed ECO stage's stronger bank gates after the chains were set
+       (open; third run: 80.1 ps).
    * - D2
      - ``core_clk`` reaches the partition clock pins 330.6 ps after the port
        at SS (top-clocked) against 250 ps, and this was not measured on the
@@ -400,8 +401,9 @@ from the review of the release 1.1 plan for the top's clock distribution.
        buffered, and a far spine chain has a root of its own at the mux.
      - Clock report, arrival at every partition clock pin at SS, TT and FF
        and each stage's delay at SS. Run top-shallow, third run: 271.2 ps
-       at SS (open); the port net keeps 46 ps, since the kit's extraction
-       rules read the 0.16 um climb at the minimum width.
+       at SS, fourth run 273.9 ps (open); the port net keeps 46 ps, since
+       the kit's extraction rules read a 0.16 um climb at the minimum
+       width, and one partition chain stage remains.
    * - D3
      - Transitions inside the top's clock trees are judged by nothing: about
        18,200 clock-network pins were listed as not judged, up to 147.7 ps
@@ -427,8 +429,9 @@ from the review of the release 1.1 plan for the top's clock distribution.
      - Hold cells are counted by class on each layout (hold_census), and
        each class is explained from its paths, their uncommon latency and
        their delay at FF.
-     - Hold census of release 1.0 and of the new layout: 5,689 and 5,125
-       cells on the final databases (run top-shallow, third run). The
+     - Hold census of release 1.0 and of the new layouts: 5,689, 5,125
+       and 5,903 cells on the final databases (run top-shallow, third and
+       fourth runs). The
        margin study (``hold_margin``) finds 12 of 8,491 endpoints more
        than 10 ps worse at sign-off than on the global route's estimate,
        so the 10 ps margin stays.
@@ -485,11 +488,14 @@ from the review of the release 1.1 plan for the top's clock distribution.
        ``ICGx1`` reaches 60 ps at about a dozen flop pins, and an aligner
        entry has 24 flops.
      - medium
-     - The gate is placed at its flops' centre and drives them through one
-       ``BUFx8``, and the gates of a region and the chain that feeds them
-       are balanced as one branch. An ``ICGx4`` driving the 24 flops
+     - The gate is placed at its flops' centre and drives them through a
+       ``BUFx16f`` for each part of at most 30 um, and the gates of a
+       region and the chain that feeds them are balanced as one branch. An ``ICGx4`` driving the 24 flops
        directly left 184 ps at TT (run top-shallow).
      - Clock report, slew at every gated sink and skew per group at TT.
        Third run: 123.6 ps at TT at one entry whose flops lie 44 x 25 um
-       apart behind its ``BUFx8`` (open); sign-off's clocks check fails on
-       218 such pins.
+       apart behind its ``BUFx8``; sign-off's clocks check failed on 218
+       such pins. Fourth run, with each entry split into parts of at most
+       30 um behind a ``BUFx16f`` and the gates sized in the routed ECO
+       stage at TT as sign-off times them: every pin of the top's trees at
+       or under 59.7 ps at TT, and sign-off's clocks check passes.

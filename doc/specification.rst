@@ -437,7 +437,8 @@ any other chain's. A larger gated branch (the aligned word, the two output
 banks, the sequence generators' state and the ingress head and spare
 words) has a tree of its own and a spine chain of its own, so that the
 chain balance sets its depth too. A spine chain that starts more than
-150 um from its tap has a root of its own at the mux.
+150 um from its tap has a root of its own at the mux. A tie cell that
+holds one input of a gate moved here alone moves with it.
 
 The hclk port climbs to its own first buffer and runs to its test mux at
 tap 1, where it shares group 1's ICG, and the mux's root reaches the
@@ -517,13 +518,18 @@ spine and its partitions only the group root, so the same rule sets the
 hold need of register-to-register paths: about 35 ps at FF between groups,
 against about 40 ps at release 1.0's latency.
 
-Against the run: on the third routed layout of this distribution (run
-top-shallow, third run) the port-path and capture-mean targets are met
-and groups 1 and 2 meet the skew target; the partition pins (271.2 ps),
-skew in groups 0 and 3 (47.8 and 80.1 ps) and the transition target
-(123.6 ps at one aligner entry) are missed, with their causes in that
-record. The climb's width gains nothing there, since the kit's extraction
-rules give each layer one width.
+Against the run: on the fourth layout of this distribution (run
+top-shallow, fourth run; clock report on sign-off's netlist and
+parasitics) the capture-mean target is met (5.1 ps at SS, 4.6 ps at FF),
+the skew target in groups 0 to 2 (35.2, 35.6 and 37.5 ps) and the
+transition target on every pin of the top's own trees (at most 59.7 ps at
+TT). Missed: the partition pins (273.9 ps at SS: the port net's 46 ps and
+one partition chain stage), skew in group 3 (48.5 ps: the output banks,
+whose gates the routed ECO stage made stronger after the chains were
+set), the port paths (30.7 ps at SS, after the same stage split a tree
+root; 18.5 ps before it), and the transition target at four leaf buffers
+of the partition's own tree (64.2 ps), which stays as released. The
+causes are in that record.
 
 Release 1.0 (flow variant ``clocked``) placed the trunks at the spine's
 middle with a repeater every 60 um, fed the partitions through two

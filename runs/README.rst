@@ -225,3 +225,12 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 0
      - 0 in the router
      - 34,366 top cells, 5,125 of them hold cells
+   * - `top-shallow <top-shallow.rst>`_ (shallow, fourth run)
+     - top
+     - GDS and a whole ``signoff run``: SIGNOFF FAIL (slack, electrical) on one scan-in hold miss of 3.7 ps at FF after the ECO reroute and a gate's tie cell left 282 um away (0.381 ns); clocks, DRC, LVS pass; clock report: skew met in groups 0 to 2 (group 3 48.5 ps), the top's clock pins under 60 ps, partition pins 273.9 ps, port paths 30.7 ps after the ECO stage's split
+     - +0.1 (sign-off, output path at SS)
+     - n/a
+     - -3.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 35,356 top cells, 5,903 of them hold cells

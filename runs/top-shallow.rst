@@ -289,16 +289,8 @@ over 10 ps, all of them the output banks' data pins
 uncertainty therefore still covers all but 12 endpoints, which the routed
 ECO stage catches; a margin of 5 ps would leave 240 to it.
 
-Pictures of the third run's final top, the whole layout and its clock
-nets alone:
-
-.. image:: ../doc/images/top_shallow.png
-   :width: 500
-   :alt: the final top of the third run
-
-.. image:: ../doc/images/top_shallow_clock.png
-   :width: 500
-   :alt: the clock nets of the third run's top
+The pictures of the third run's final top were written over by the
+fourth run's (below), from the same commands.
 
 Sign-off
 ~~~~~~~~
@@ -432,3 +424,164 @@ distribution's own cells keep their shape. The ECO stage makes the
 changes with its other resizing. A first try stopped at once: the swap
 file was written as plain text, and reading it back as a Tcl list took
 the escapes out of ``g_bank\[0\]``; the file is now written as lists.
+
+On the fourth run's routed database (``5_3_fillcell``) the session found
+49 clock cells over 54 ps at TT, 47 of them aligner gates (``ICGx2``
+driving two to four ``BUFx16f`` parts: up to 98.3 ps) and the two output
+banks' gates. After three passes 3 were left: the trunk quarter buffers
+``clock_test_quarter_west`` and ``clock_core_quarter_east`` (59.8 and
+56.7 ps, already ``BUFx24``, left as distribution cells) and
+``clkbuf_0_clock_spine_0_0_chain_0_net`` (62.4 ps at ``BUFx24``), which was
+split. The swaps: 30 gates to ``ICGx3``, 11 to ``ICGx4``, one to
+``ICGx5``, the two bank gates to ``ICGx2`` and three tree buffers to
+``BUFx24``. The ECO stage then resized 9 more cells for slew and setup
+(56 in all), put 81 delay cells on 81 pins, moved 25 cells, routed every
+signal net again (0 violations, 06:47 to 08:23 UTC with the sessions
+before it) and ended at setup +3.5 ps and hold -3.7 ps with both corners
+loaded. Finish and GDS followed (08:28).
+
+Clock report, detailed-routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_report --signoff-top /nonexistent`` on the detailed
+router's ``5_route.odb``, before the ECO stage, extracted by the report
+(06:50 to 07:05 UTC): skew at TT 35.2, 35.4, 37.9 and 45.6 ps in groups
+0 to 3 (third run: 47.8, 35.7, 35.5, 80.1), every register clock pin at
+or under 47.1 ps (third run: 123.6), the partition pins at 273.6 ps at
+SS, the port paths at 18.5 ps (SS) and 12.1 ps (FF), the capture means
+7.8 ps (SS) and 7.0 ps (FF) apart. Group 3's late end is the aligner
+entries behind the gates that the ECO stage then made stronger; 132
+network pins were over 60 ps, all at the gates' outputs and their parts'
+inputs (``gate_drive_7_3/A`` 98.3 ps). The final figures are those of the
+own checks below.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/freshet_top.toml -D variant=shallow -j 8`` on the
+fourth run's GDS (08:29 to 09:30 UTC), with the partition's sign-off run
+of the same build folder at SIGNOFF PASS (04:50 to 05:50 UTC, after
+``make handoff-abstract``): **SIGNOFF FAIL freshet_top (not signed off):
+28 passed; failed: slack, electrical**. ``clocks``, ``levels``, DRC, LVS
+and routing pass.
+
+* ``electrical``: one pin over the 0.32 ns slew limit in every mode and
+  corner, ``u_test_control/u_group_gate_0/u_icg/SE`` at 0.381 ns. The
+  gate's scan enable is tied low by its own ``TIELOx1``, which stayed
+  where placement had left it beside the gate, 282 um east of the tap to
+  which the tree step then moved the gate. Fix (flow/top/clock_tree.tcl,
+  ``bring_ties``, not yet run): a tie cell that holds one input of a
+  moved gate alone moves with it.
+* ``slack``: hold at FF misses by 3.7 ps in every mode on one scan-in
+  link, ``g_region[0].u_command_data/out[11]`` to ``out[3]/SI`` (1 of
+  17,011 endpoints in func). The ECO stage ended at -3.7 ps on its own
+  timing after the full reroute, below its 3 ps margin before it: the
+  reroute moved that path by about 7 ps, and the stage checks nothing
+  after it.
+
+Timing at every mode and corner (worst slack, ps, register and port paths
+together):
+
+=======  =============  =============  =============
+mode     SS setup/hold  TT setup/hold  FF setup/hold
+=======  =============  =============  =============
+func     +0.1 / +19.7   +96.3 / +8.8   +148.5 / -3.7
+shift    +1048 / +19.7  +1198 / +8.8   +1253 / -3.7
+capture  +1048 / +19.7  +1198 / +8.8   +1253 / -3.7
+=======  =============  =============  =============
+
+The func setup figure at SS is the output port path to ``eq_tdata[17]``
+(+0.055 ps); register paths have +11.3 ps. Against release 1.0
+(top-closure): setup +12.5 ps, hold +0.7 ps; against the third run: setup
++4.2 ps, hold +2.2 ps. Power on the workload at TT 260.17 mW (third run
+259.93), wire 525,140 um (520,586), cell area 5,786.6 um2 of the top's own
+cells.
+
+Own checks on the fourth layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k PARTITION_VARIANT=clocked TOP_VARIANT=shallow checks
+check-bist-netlist`` on sign-off's folders of both levels (from 08:41
+UTC), and the clock report alone beside it (09:02 to 09:30):
+
+* ``vt_share``, ``scan_check``, ``scan_shift`` (partition and top) and
+  ``four_state``: PASS.
+* ``flat_timing``: FAIL. Both netlists flat read func setup -11.4 ps at SS
+  (TNS -110.5 ps) on paths across the partition edge, where sign-off with
+  the partition's timing view reads +11.3 ps; and the same -3.7 ps hold
+  miss at FF (func -4.2 ps flat, 9 endpoints). Sign-off's figures rest on
+  the view; the flat run shows the margin to be thinner than that.
+* ``clock_report``: FAIL, as the pending rows say:
+
+==============================================  ======  =======  =============  =============  =============
+target                                          corner  limit    release 1.0    third run      fourth run
+==============================================  ======  =======  =============  =============  =============
+core_clk at the partition clock pins            SS      250 ps   339.1 ps       271.2 ps       273.9 ps
+mean register arrival                           SS      600 ps   532.5 ps       467.5 ps       469.0 ps
+port-path registers from that mean              SS      20 ps    48.0 ps        16.2 ps        30.7 ps
+port-path registers from that mean              FF      20 ps    29.6 ps        13.5 ps        20.1 ps
+skew inside a group (worst group), all modes    TT      40 ps    107.8 ps       80.1 ps        48.5 ps
+capture group means apart                       SS      20 ps    24.7 ps        9.3 ps         5.1 ps
+capture group means apart                       FF      20 ps    15.5 ps        4.7 ps         4.6 ps
+clock-pin slew, register pins                   TT      60 ps    45.7 ps        123.6 ps       59.7 ps
+clock-pin slew, the top's network pins          TT      60 ps    58.6 ps        85.1 ps        55.7 ps
+clock-pin slew, the partition's leaf buffers    TT      60 ps    64.2 ps        64.2 ps        64.2 ps
+==============================================  ======  =======  =============  =============  =============
+
+(The third run's column is from its detailed-routed database, the fourth
+run's from sign-off's netlist and parasitics; release 1.0's column is run
+clock-baseline's.) Skew at TT per group: 35.2, 35.6, 37.5 and
+48.5 ps. In group 3 the early end is the two output banks' 384 registers
+at 341.9 ps against a 363.6 ps mean: the ECO stage made their gates
+``ICGx2`` for slew after the chains had been set for ``ICGx1``. The port
+paths' worst register, ``u_fft_ingress/input_beat[84]``, read +18.5 ps at
+SS before the ECO stage, which split the root buffer of group 0's region-0
+tree for slew (62.4 ps at TT as ``BUFx24``) and so moved half its leaves.
+The partition chain stage that remains (42 ps) was set at the tree step
+by group 3's aligner gate chains, now one buffer deeper.
+
+Pictures of the fourth run's final top, the whole layout and its clock
+nets alone (``make top-image FLOW_VARIANT=shallow TOP_IMAGE_STAGE=6_final``
+and ``make doc-images-shallow``):
+
+.. image:: ../doc/images/top_shallow.png
+   :width: 500
+   :alt: the final top of the fourth run
+
+.. image:: ../doc/images/top_shallow_clock.png
+   :width: 500
+   :alt: the clock nets of the fourth run's top
+
+Hold cells, fourth run
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_census --top-stage 6_final``:
+
+================  =====================  =====================  =====================
+class             release 1.0 (clocked)  third run (shallow)    fourth run (shallow)
+================  =====================  =====================  =====================
+inside a group    3,953                  3,085                  3,941
+between groups    351                    453                    404
+into partitions   2                      82                     53
+ports             1,238                  1,359                  1,377
+test modes        145                    146                    128
+all               5,689                  5,125                  5,903
+top cells         35,452                 34,366                 35,356
+clock tree cells  1,267                  814                    1,012
+================  =====================  =====================  =====================
+
+Inside a group 3,904 of the 3,941 cells sit on scan-in pins (median skew
+of their paths 21.2 ps at FF); the tree step's repair placed 815 cells
+against the third run's 60, and global route 476.
+
+What the fourth run decided: splitting the aligner gates' flops and
+giving each larger gate a chain of its own brought three groups under
+the skew target and the top's clock pins under the transition target,
+which sign-off's clocks check confirms. The routed ECO stage's clock
+sizing, timed as sign-off times, found what the flow's timing cannot see,
+but its changes came after the chains were set and moved group 3's banks
+and group 0's port registers. Next attempt, from these causes: the tie
+cells with their gates (committed); each gate driving one buffer beside
+it, so that no gate output runs to parts 30 um away and the ECO stage
+need not resize gates; no split of a buffer that a gate drives; and a
+hold pass after the ECO stage's reroute, or a larger ECO margin.

@@ -86,6 +86,26 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# A tie cell that holds one input of a moved cell alone moves with it:
+# group gate 0's scan-enable tie stayed where placement had left it, 282 um
+# from the gate at its tap, and its constant net read 0.381 ns of slew in
+# sign-off (run top-shallow, fourth run).
+proc bring_ties {inst} {
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] != 2} continue
+    foreach other [$net getITerms] {
+      set tie [$other getInst]
+      if {$tie ne $inst && [string match TIE* [[$tie getMaster] getName]]} {
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+      }
+    }
+  }
+}
+
 # the output of a mux: the pin whose net leaves the mux's own cells
 proc mux_output {cells} {
   foreach inst $cells {
@@ -227,6 +247,7 @@ if {$direct_limit > 0} {
     if {![llength $loads] || [llength $loads] > $direct_limit} continue
     set index [llength $::direct_gates]
     place_at $inst {*}[centre_of $loads]
+    bring_ties $inst
     set parts [split_loads $loads $gate_span]
     if {[llength $parts] > 1} {
       $inst swapMaster $strong_gate
@@ -258,6 +279,7 @@ for {set group 0} {$group < 4} {incr group} {
   set x [lindex $tap_x $group]
   set gate [instance u_test_control/u_group_gate_$group/u_icg]
   place_at $gate $x $gate_y
+  bring_ties $gate
   move_loads [list [$gate findITerm CLK]] [dict get $taps test $group]
 
   set mux_cells [cells_of u_test_control/u_group_mux_$group]
