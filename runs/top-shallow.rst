@@ -504,8 +504,10 @@ Own checks on the fourth layout
 check-bist-netlist`` on sign-off's folders of both levels (from 08:41
 UTC), and the clock report alone beside it (09:02 to 09:30):
 
-* ``vt_share``, ``scan_check``, ``scan_shift`` (partition and top) and
-  ``four_state``: PASS.
+* ``vt_share``, ``scan_check``, ``scan_shift`` (partition and top),
+  ``four_state``, ``ir_budget``, ``well_taps``, ``pilot_check`` and
+  ``bist_netlist`` (both levels, 5,148 cycles, 3 of 3 runs): PASS
+  (08:41 to 10:13 UTC).
 * ``flat_timing``: FAIL. Both netlists flat read func setup -11.4 ps at SS
   (TNS -110.5 ps) on paths across the partition edge, where sign-off with
   the partition's timing view reads +11.3 ps; and the same -3.7 ps hold
@@ -573,6 +575,16 @@ clock tree cells  1,267                  814                    1,012
 Inside a group 3,904 of the 3,941 cells sit on scan-in pins (median skew
 of their paths 21.2 ps at FF); the tree step's repair placed 815 cells
 against the third run's 60, and global route 476.
+
+``scripts/hold_margin --top-variant shallow`` on this layout: of the
+8,941 func endpoints under 30 ps at FF on the global route's estimate,
+the detailed-routed database (before the ECO stage) reads them at a
+median of -0.2 ps, 1st percentile -6.7 ps and worst -13.4 ps against the
+estimate (10 below -10 ps), and sign-off at -0.1, -9.1 and -15.2 ps (59
+below -10 ps; third run 12). The one sign-off miss is the worst of them,
+``g_region[0].u_command_data/out[3]/SI``: +11.4 ps on the estimate,
+-3.7 ps at sign-off. The ECO stage's clock sizing and its reroute thus
+moved hold by more than its 3 ps margin covers.
 
 What the fourth run decided: splitting the aligner gates' flops and
 giving each larger gate a chain of its own brought three groups under
