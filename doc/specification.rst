@@ -423,20 +423,25 @@ centre.
 
 The tree builder builds the leaf trees below the spine chains with LVT
 ``BUFx16f`` buffers, in clusters of at most 24 sinks within 40 um. A
-buffer of the tree builder that drives more than 10 other clock buffers
-gets a twin of the same cell, and each takes the half of its loads on its
-side of their median, standing at that half's centre. A clock gate of the
+buffer of the tree builder that drives more than 10 other clock buffers,
+or whose loads spread over more than 100 um (half the perimeter of their
+box, the buffer included), gets a twin of the same cell, and each takes
+the half of its loads on its side of their median, standing at that
+half's centre; the split repeats until no buffer qualifies, since a split
+moves a buffer's loads away from it. A clock gate of the
 spine that drives at most 32 registers (the output aligner's 128 queue
 entries) stands at its registers' centre and drives them with no tree of
 its own: its registers are split in two at the median of their wider side
 until no part spreads more than 30 um on either side, each part gets an
 LVT ``BUFx16f`` at its centre, and a gate with more than one part is an
-``ICGx2``. The gates of a region hang on a spine chain of their own, so
+``ICGx2`` that drives the parts through one LVT ``BUFx24`` beside it. The gates of a region hang on a spine chain of their own, so
 that the chain's length sets their registers at the partitions' depth like
 any other chain's. A larger gated branch (the aligned word, the two output
 banks, the sequence generators' state and the ingress head and spare
-words) has a tree of its own and a spine chain of its own, so that the
-chain balance sets its depth too. A spine chain that starts more than
+words) has a tree of its own, built below one LVT ``BUFx24`` beside the
+gate, and a spine chain of its own, so that the chain balance sets its
+depth too. A gate thus drives only the short net into its buffer, and its
+size never needs to change after the chains are set. A spine chain that starts more than
 150 um from its tap has a root of its own at the mux. A tie cell that
 holds one input of a gate moved here alone moves with it.
 
@@ -450,10 +455,13 @@ unbuffered ``scan_mode`` net carries a slew of over 3 ns into the arrivals:
 the spine chains to the partitions' mean register arrival, a partition
 chain of equal length in every group only where a spine chain is deeper
 than the partitions, the hclk chain to group 1's, and the test-control
-chain to the groups' mean. The spine chains aim 15 ps (SS) and 10 ps (FF)
+chain to the groups' mean. The spine chains aim 7 ps (SS) and 5 ps (FF)
 after the partitions' mean, since the placement's estimate puts the
-partition pins earlier against the spine than routing does (about 12 ps
-at TT in run top-shallow). Below one chain stage (about 34 ps at SS), the
+partition pins earlier against the spine than routing does. Up to the
+fourth run they aimed 15 and 10 ps after it, which left the spine
+registers' mean 7.9 ps (SS) and 5.2 ps (FF) after the partitions' in
+sign-off; the flat design's mean, which the port budgets count from, is
+mostly the partitions'. Below one chain stage (about 34 ps at SS), the
 last stage of each spine chain then takes the LVT buffer, from ``BUFx4f``
 to ``BUFx24``, alone or behind one ``BUFx2`` or ``BUFx4f``, that brings its
 registers' mean nearest that aim at both corners without more than 60 ps
@@ -467,9 +475,14 @@ edge through a gate whose enable is not known. So the routed ECO stage
 times the top's clock cells once more, at TT with the gates' clock arcs
 unconditional and the flow's own extraction, as sign-off does: each clock
 cell with a load over 54 ps takes the next stronger cell of its kind, for
-up to four passes, and a buffer still over at its strongest cell, held
-back by its wires, gets a twin for half of its loads, whose nets the stage
-routes anew.
+up to four passes. A leaf buffer still over at its strongest cell, held
+back by its wires, gets a twin for half of its registers, whose nets the
+stage routes anew; a buffer above other clock cells is left to the report,
+since a twin there moves every register below it after the chains are
+set. The stage's hold and setup repair reads the libraries with the gates'
+clock arcs unconditional as well, and gives the output ports of core_clk
+12 ps more of setup than the others, since the flat design's mean arrival
+lies earlier than the top's.
 
 Every south-edge signal pin but the clocks is on M7 under a partition of
 the south row, between the M7 supply straps: each chain's pins under its

@@ -38,7 +38,7 @@ top-place:
 # allows, each test mode judged in a session with only the fast corner,
 # since with both loaded the generated group clocks take the slow corner's
 # latency up to their gates at the fast one.
-TOP_HOLD = ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_STEP_FAST=11 ECO_STEP_SLOW=30 ECO_MAX_CELLS=300
+TOP_HOLD = ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_STEP_FAST=11 ECO_STEP_SLOW=30 ECO_MAX_CELLS=500
 TOP_HOLD_NEEDS = $(TOP_RESULTS)/hold_shift.needs $(TOP_RESULTS)/hold_capture.needs
 
 # Paths from an input port get 35 ps more. With the south-edge port nets
@@ -65,10 +65,19 @@ top-hold:
 # The last misses on the routed database (the router's 5_3_fillcell.odb,
 # so that the stage can run again), read through a SPEF for each corner and
 # written to 5_route.odb for finish: func setup by sizing and threshold
-# swaps with 5 ps of margin, slew at cell pins by sizing 10% under the
-# kit's 320 ps, then hold by delay cells below a 3 ps margin, 18 ps on paths
-# from an input port (more than 300 cells stop the step, and with no edit
-# the database stays as routed). Only new and resized cells move, and every
+# swaps with 5 ps of margin (17 ps on the output ports of core_clk, whose
+# budgets read 11.4 ps worse flat than at the top on the fourth run of
+# variant shallow), slew at cell pins by sizing 10% under the kit's 320 ps,
+# then hold by delay cells below a 3 ps margin, 18 ps on paths from an
+# input port (more than 500 cells stop the step, and with no edit the
+# database stays as routed: with the gates' arcs open, the fourth run's
+# routed database asked for 441, and that run's stage, blind below the
+# gates, had placed 81). Its sessions read the libraries with the clock
+# gates' clock arcs unconditional (ECO_OPEN_GATES, flow/top/open_gates.tcl),
+# as sign-off times them. On the fourth run of variant shallow one scan-in
+# link under group 0's region-0 tree read -3.7 ps in sign-off: the stage
+# had split that tree's root, which moved 46 um, and timed hold on the old
+# wires; the tree step now splits such a root before the balance. Only new and resized cells move, and every
 # signal net is then routed again from its guides, since the detailed
 # router keeps the old wires beside the new ones (839,402 markers at half
 # its first pass on the clocked top, 971,370 with 47 cells on a copy of the
@@ -79,7 +88,7 @@ top-hold:
 top-eco:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/clock_slew_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_slew \
 		ECO_SOURCE=5_3_fillcell ECO_CLOCK_SWAPS=$(TOP_RESULTS)/clock_slew.swaps
-	$(MAKE) top-hold ECO_SOURCE=5_3_fillcell ECO_TARGET=5_route ECO_STEP=5_4 HOLD_SLACK_MARGIN=3 ECO_PORT_MARGIN=15 ECO_SETUP_MARGIN=5 \
+	$(MAKE) top-hold ECO_SOURCE=5_3_fillcell ECO_TARGET=5_route ECO_STEP=5_4 HOLD_SLACK_MARGIN=3 ECO_PORT_MARGIN=15 ECO_SETUP_MARGIN=5 ECO_OUTPUT_MARGIN=12 ECO_OPEN_GATES=1 \
 		ECO_SLEW_MARGIN=10 ECO_SLEW_LIMIT=320 ECO_CLOCK_SWAPS=$(TOP_RESULTS)/clock_slew.swaps
 
 top-route:

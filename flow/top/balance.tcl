@@ -369,8 +369,14 @@ proc remove_trim {last trim} {
 # loads' wider side, each buffer at the centre of its half. Buffers of
 # the tree builder with 13 or 14 leaf buffers over about 45 x 20 um read
 # 66 to 85 ps at TT at their loads after routing, and none with 11 or
-# fewer read more than 53 (run top-shallow, third run).
-proc split_clock_branches {max_fanout} {
+# fewer read more than 53 (run top-shallow, third run). A buffer whose
+# loads and itself spread over more than max_span um (half the perimeter
+# of their box) is split as well: the root of group 0's region-0 tree
+# drove 7 buffers over 124.6 um and read 63.7 ps at TT after routing, and
+# still 62.4 ps as a BUFx24, where no other buffer of the tree builder
+# spread over more than 87 um or read more than 55.1 ps (run top-shallow,
+# fourth run). The routed ECO stage then split it, after the chain balance.
+proc split_clock_branches {max_fanout {max_span 1e9}} {
   set block [ord::get_db_block]
   set split 0
   foreach inst [$block getInsts] {
@@ -384,7 +390,18 @@ proc split_clock_branches {max_fanout} {
       if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set loads {}; break }
       lappend loads $iterm
     }
-    if {[llength $loads] <= $max_fanout} continue
+    if {![llength $loads]} continue
+    lassign [$inst getLocation] x y
+    set xs [list $x]
+    set ys [list $y]
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] lx ly
+      lappend xs $lx
+      lappend ys $ly
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {[llength $loads] <= $max_fanout && $span <= $max_span} continue
     split_clock_cell $inst
     incr split
   }

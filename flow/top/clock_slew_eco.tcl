@@ -22,25 +22,9 @@ set limit $::env(ECO_CLOCK_SLEW)
 
 # typical libraries, the clock gates' condition taken out of a copy
 set copies [file join $::env(RESULTS_DIR) clock_slew_libs]
-file mkdir $copies
-set libs [concat $::env(TC_NLDM_LIB_FILES) [file join $::env(PARTITION_VIEWS) freshet_partition_typical.lib]]
-set patched 0
-foreach lib $libs {
-  if {![file exists $lib]} { error "clock_slew_eco: no library $lib" }
-  if {[string match *SEQ* [file tail $lib]]} {
-    set in [open $lib]
-    set text [read $in]
-    close $in
-    set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
-    if {$count == 0} { error "clock_slew_eco: no clock-gate condition found in $lib" }
-    incr patched $count
-    set lib [file join $copies [file tail $lib]]
-    set out [open $lib w]
-    puts -nonewline $out $text
-    close $out
-  }
-  read_liberty $lib
-}
+source [file join [file dirname [info script]] open_gates.tcl]
+lassign [open_gate_libs [concat $::env(TC_NLDM_LIB_FILES) [file join $::env(PARTITION_VIEWS) freshet_partition_typical.lib]] $copies] libs patched
+foreach lib $libs { read_liberty $lib }
 puts "clock_slew_eco: [llength $libs] typical libraries, $patched clock-gate conditions taken out"
 
 read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb
@@ -86,12 +70,26 @@ foreach inst [$block getInsts] {
 set split 0
 set buffered 0
 # The distribution's own cells (clock_*: trunks, repeaters, roots and
-# chains) keep their shape and are left to the report.
+# chains) keep their shape and are left to the report, and so does every
+# buffer above another clock cell: a twin moves the arrival of every
+# register below it after the chain balance, and on the fourth run the
+# split of group 0's region-0 tree root took the port-path registers' spread
+# from 18.5 to 30.7 ps at SS. Only a leaf buffer, whose loads are all
+# registers, is split.
+proc drives_registers_only {inst} {
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![regexp {^(SDF|DFF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
 foreach inst [$block getInsts] {
   if {![clock_cell $inst]} continue
   set slew [clock_load_slew $inst]
   if {$slew <= $limit} continue
-  if {[string match clock_* [$inst getName]]} {
+  if {[string match clock_* [$inst getName]] ||
+      ([string match BUF* [[$inst getMaster] getName]] && ![drives_registers_only $inst])} {
     puts [format "clock_slew_eco: %s left, %.1f ps at its loads as the strongest cell" [$inst getName] $slew]
   } elseif {[string match BUF* [[$inst getMaster] getName]]} {
     puts $swaps [list [$inst getName] split]

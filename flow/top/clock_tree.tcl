@@ -225,6 +225,50 @@ proc centre_of {loads} {
   return [list [to_microns [expr {$sum_x / [llength $loads]}]] [to_microns [expr {$sum_y / [llength $loads]}]]]
 }
 
+# A gate that drives more than one buffer, or a tree of its own, drives
+# them through one TOP_GATE_OUTPUT buffer beside it, so that the gate's own
+# load is that buffer's input alone. On the fourth run of variant shallow
+# the routed ECO stage found 42 split aligner gates (ICGx2, two to five
+# parts) and two output-bank gates (ICGx1, each at the root of a tree) over
+# the 54 ps target at TT and resized them after the chain balance; the
+# stronger bank gates left the banks 21.7 ps before their group's mean, and
+# group 3's skew at 48.5 ps. The flow's timing also passes no slew through
+# a gate's clock arc (clock_slew_eco.tcl), so a buffer right behind the gate
+# leaves it only the short net into that buffer to misjudge.
+set ::gate_outputs 0
+proc gate_output_buffer {inst} {
+  set master_name [env_or TOP_GATE_OUTPUT ""]
+  if {$master_name eq ""} return
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "clock_tree.tcl: no master $master_name" }
+  set output [$inst findITerm GCLK]
+  set gated [$output getNet]
+  set name gate_drive_out_$::gate_outputs
+  set buffer [odb::dbInst_create $block $master $name]
+  set gate_net [odb::dbNet_create $block ${name}_in]
+  $gate_net setSigType CLOCK
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  $output disconnect
+  $output connect $gate_net
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $gated
+  incr ::gate_outputs
+}
+
+# the net that a gate's loads hang on, behind its output buffer if it has one
+proc gate_load_net {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} { return NULL }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match gate_drive_out_* [[$iterm getInst] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
 set direct_limit [env_or TOP_GATE_DIRECT 0]
 set ::direct_gates {}
 if {$direct_limit > 0} {
@@ -266,10 +310,20 @@ if {$direct_limit > 0} {
       incr part
       incr drives
     }
+    if {[llength $parts] > 1} { gate_output_buffer $inst }
     lappend ::direct_gates $inst
   }
   puts "clock_tree.tcl: [llength $::direct_gates] gates of up to $direct_limit registers at their registers' centre, driving them through $drives [$drive_master getName], $split of them split at $gate_span um and made [$strong_gate getName]"
 }
+
+# gates with a tree of their own (every other gate outside test control)
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $::direct_gates ||
+      [string match u_test_control/* [string map {\\ ""} [$inst getName]]] ||
+      [[$inst findITerm GCLK] getNet] eq "NULL"} continue
+  gate_output_buffer $inst
+}
+puts "clock_tree.tcl: $::gate_outputs gates drive their loads through one [env_or TOP_GATE_OUTPUT none] beside them"
 
 # group gates, muxes and roots at their taps
 # the hclk mux shares group 1's test clock, so it sits at tap 1 too
@@ -463,7 +517,7 @@ proc gated_nets {net} {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      set gated [[$inst findITerm GCLK] getNet]
+      set gated [gate_load_net $inst]
       if {$gated ne "NULL" && $inst ni $::direct_gates} {
         lappend found $gated
         lappend found {*}[gated_nets $gated]

@@ -122,11 +122,18 @@ export TOP_GATE_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_GATE_SPAN = 30
 export TOP_GATE_MASTER = ICGx2_ASAP7_75t_R
 export TOP_GATE_CHAINS = 1
+export TOP_GATE_OUTPUT = BUFx24_ASAP7_75t_L
 export TOP_CTS_SPLIT_FANOUT = 10
+export TOP_CTS_SPLIT_SPAN = 100
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
-export TOP_BALANCE_LEAD = 15 10
+# The lead was 15 and 10 ps up to the fourth run, where sign-off's clock
+# report put the spine registers' mean 7.9 ps after the partitions' at SS
+# and 5.2 ps at FF; the flat design's mean is mostly the partitions', so
+# the output and input port paths read 11.4 ps of setup and 4.2 ps of hold
+# worse flat than at the top.
+export TOP_BALANCE_LEAD = 7 5
 export TOP_CHAIN_TRIM = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/hold_dump.tcl
 export TOP_CHAIN_TRIM_DELAY = BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L

@@ -1,4 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] open_gates.tcl]
+open_gate_corners
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -76,6 +78,29 @@ if {$routed && [info exists ::env(ECO_CLOCK_SWAPS)] && $::env(ECO_CLOCK_SWAPS) n
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
   }
+}
+
+# The output ports of core_clk take ECO_OUTPUT_MARGIN ps more for setup,
+# in the flow only: their budgets count from the register at the mean
+# arrival, which at the top is the spine registers' mean and in the flat
+# design mostly the partitions'. On the fourth run of variant shallow
+# eq_tdata[17] passed sign-off by 0.1 ps and missed by 11.4 ps flat, with
+# the flow's 5 ps margin met. Each such budget, as the timer holds it, is
+# set again that much larger.
+if {$routed && [info exists ::env(ECO_OUTPUT_MARGIN)] && $::env(ECO_OUTPUT_MARGIN) > 0} {
+  set written [file join $::env(RESULTS_DIR) $::env(ECO_TARGET)_eco_outputs.sdc]
+  write_sdc $written
+  set in [open $written]
+  set tightened 0
+  while {[gets $in line] >= 0} {
+    if {![regexp {^set_output_delay ([0-9.]+) (-clock \[get_clocks \{core_clk\}\] -max .*)$} $line -> value rest]} continue
+    eval "set_output_delay [expr {$value + $::env(ECO_OUTPUT_MARGIN)}] $rest"
+    incr tightened
+  }
+  close $in
+  if {$tightened == 0} { error "hold_eco: no output delay of core_clk found in $written" }
+  puts "hold_eco: $tightened output budgets of core_clk $::env(ECO_OUTPUT_MARGIN) ps tighter for setup"
+  report_worst_slack -max -digits 1
 }
 
 # The last setup misses of func at SS on the routed database, by sizing

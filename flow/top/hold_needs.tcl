@@ -1,4 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] open_gates.tcl]
+open_gate_corners
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
