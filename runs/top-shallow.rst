@@ -597,3 +597,121 @@ cells with their gates (committed); each gate driving one buffer beside
 it, so that no gate output runs to parts 30 um away and the ECO stage
 need not resize gates; no split of a buffer that a gate drives; and a
 hold pass after the ECO stage's reroute, or a larger ECO margin.
+
+Fifth run
+---------
+
+From the same placed database, at commit 3bd7287 (8 threads):
+``make FLOW_VARIANT=shallow top-cts``, the flow's global route, ``make
+FLOW_VARIANT=shallow top-route top-eco top-finish``. Changes, each from a
+cause read on the fourth run:
+
+* Each gate of the spine outside test control drives its loads through
+  one ``BUFx24`` beside it (``TOP_GATE_OUTPUT``): the 128 split aligner
+  gates their parts, and the nine larger gates their trees, which the
+  tree builder builds below the buffer. A gate then drives only the short
+  net into its buffer, so the routed ECO stage need not resize gates
+  after the chain balance (fourth run: 44 gates resized there, and the
+  stronger bank gates left group 3's banks 21.7 ps early). The flow's
+  timing, which passes no transition through a gate's clock arc, also
+  misjudges only that short net.
+* A tree-builder buffer whose loads spread over more than 100 um (half
+  the perimeter of their box, the buffer included) is split like one
+  with more than 10 clock buffers (``TOP_CTS_SPLIT_SPAN``), in passes
+  until none qualifies. The root of group 0's region-0 tree spread over
+  124.6 um only after its own loads had split; a first try of this run,
+  in one pass, left it whole, and was stopped after the tree step.
+* The routed ECO stage splits only a leaf buffer whose loads are all
+  registers. Its split of that root on the fourth run moved the root
+  46 um after the balance, took the port-path registers from 18.5 to
+  30.7 ps at SS, and its hold repair timed the moved nets on their old
+  wires: the one sign-off hold miss (-3.7 ps) lay below that root.
+* The spine chains aim 7 ps (SS) and 5 ps (FF) after the partitions'
+  mean, against 15 and 10 ps: sign-off's clock report put the spine
+  registers' mean 7.9 and 5.2 ps after the partitions' on the fourth
+  run, and flat timing, whose reference register is near the mean of
+  all registers (mostly the partitions'), read the output paths 11.4 ps
+  worse than the top alone.
+* The routed ECO stage's hold and setup sessions read the libraries
+  with the gates' clock arcs unconditional (``ECO_OPEN_GATES``,
+  flow/top/open_gates.tcl), as its clock session already did, and give
+  the output ports of core_clk 12 ps more setup than the others
+  (``ECO_OUTPUT_MARGIN``): the fourth run's ``eq_tdata[17]`` passed
+  sign-off by 0.1 ps and missed by 11.4 ps flat. On the fourth run's
+  routed database, with its clock swaps but without the root split,
+  the stage so read asked for 441 delay cells (a trial, stopped there),
+  so its limit rose from 300 to 500 cells.
+* Tie cells move with their gates (``bring_ties``, committed after the
+  fourth run).
+
+A first start of the tree step was stopped because the one-pass split
+left the root whole; a second stopped in the test modes' hold step,
+whose script was edited while it ran. The tree step was then run again
+from the same tree database (``make top-hold ECO_SOURCE=4_cts``).
+
+Tree step and global route. The tree step built 137 gate buffers, split
+9 branches (one in a second pass: the root of group 0's region-0 tree)
+and trimmed 23 chains. Its repair placed 1,158 hold buffers (fourth run:
+815) and the test modes' stage 494 delay cells (461). The partition
+chains took four stages in the first balance round (fourth run: one):
+the balance read the partitions' mean register arrival at 585 to 598 ps
+at SS, against 526 to 539 ps on the fourth run. Global route: no
+overflow, 634,557 um, setup -0.2 ps and hold -2.9 ps on the estimate
+(``eq_tready`` to ``u_output_aligner/bank_valid[1]``), 500 hold buffers.
+Detailed route: 0 violations (11:34 to 12:55 UTC).
+
+Clock report on the detailed router's database (``--signoff-top
+/nonexistent``, extracted by the report, 13:02 to 13:30 UTC), against the
+fourth run's detailed-routed database:
+
+==============================================  ======  =======  =============  =============
+target                                          corner  limit    fourth run     fifth run
+==============================================  ======  =======  =============  =============
+core_clk at the partition clock pins            SS      250 ps   273.6 ps       342.8 ps
+mean register arrival                           SS      600 ps   -              533.7 ps
+port-path registers from that mean              SS      20 ps    18.5 ps        24.0 ps
+port-path registers from that mean              FF      20 ps    12.1 ps        15.5 ps
+skew inside a group (worst group), func         TT      40 ps    45.6 ps        39.9 ps
+skew inside a group (worst group), test modes   TT      40 ps    -              43.6 ps
+capture group means apart                       SS      20 ps    7.8 ps         9.2 ps
+capture group means apart                       FF      20 ps    7.0 ps         4.8 ps
+clock-pin slew, the top's pins                  TT      60 ps    98.3 ps        98.7 ps
+==============================================  ======  =======  =============  =============
+
+The top's worst pin is ``gate_drive_out_136/A``, the input of the
+aligned-word gate's new buffer. The tree builder takes the driver of
+each net that it builds as that tree's root and moves it to the tree's
+centre: every one of the nine larger gates' ``BUFx24`` stood 12 to 51 um
+from its gate after the tree step (the aligned-word gate 51 um), so
+each ``ICGx1`` drove that wire, up to 98.7 ps at TT. Their registers
+arrived late by that gate's slow edge, the balance lifted every other
+chain to them, and the partition chains grew by three stages: hence the
+342.8 ps at the partition pins.
+
+ECO stage: **failed**. The clock session at TT found 11 clock cells over
+54 ps and made six of the larger gates stronger (``ICGx1`` to ``ICGx2``,
+the aligned-word gate to ``ICGx3``). The hold session, with the gates'
+arcs unconditional, read setup -11.6 ps and hold -8.4 ps before those
+swaps and hold -16.9 ps after them; after the setup repair (29 cells,
+the output aligner's read slices and output buffers to SLVT for the
+tighter output budgets) it read hold -46.0 ps, and asked for 1,023 delay
+cells on 618 pins, over the limit of 500, so the stage stopped
+(13:05 UTC). A copy of the stage on the same database, run to its
+report, shows the cause: ``u_output_aligner/aligned_beat[91]`` to
+``g_bank[0].word[88]/SI``, where the aligned-word gate at ``ICGx3``
+clocks its registers at 423.6 ps at SS and the bank gate, still
+``ICGx1`` behind 77.6 ps of slew, clocks the bank at 573.7 ps. A gate
+resized after the balance moves its registers by up to the whole slow
+edge that it had. The run stops here.
+
+What the fifth run decided: the gate's own buffer works only where it
+stays beside the gate. Sixth attempt, from these causes: each larger
+gate moves beside its buffer after the tree builder, before the
+balance, with its ties; the chains of one spine region share one path
+from the group root to a feed buffer at their starts' centre, since
+group 3's root, driving three parallel wires of about 50 um toward
+region 2, read 60.6 ps at TT in the ECO stage's clock session (fourth
+run: under 54 ps with the same loads); and a repeater halfway between
+the test trunk's quarter buffer and each group gate, since the west
+quarter read 61.1 ps at TT at the two gates 70 um either side (fourth
+run 59.8 ps).

@@ -334,7 +334,18 @@ for {set group 0} {$group < 4} {incr group} {
   set gate [instance u_test_control/u_group_gate_$group/u_icg]
   place_at $gate $x $gate_y
   bring_ties $gate
-  move_loads [list [$gate findITerm CLK]] [dict get $taps test $group]
+  # A repeater halfway between the test trunk's quarter buffer and each
+  # group gate (TOP_TEST_TAP_REPEAT): a quarter that drives two gates
+  # 70 um either side read 59.8 and 61.1 ps at TT at them (fourth and
+  # fifth runs). test_clk has no arrival target of its own, and all four
+  # gates take the same stage.
+  set test_net [dict get $taps test $group]
+  if {[env_or TOP_TEST_TAP_REPEAT 0]} {
+    set quarter_x [expr {$group < 2 ? $west : $east}]
+    set test_net [clock_buffer clock_test_tap_$group $trunk_master [expr {($quarter_x + $x) / 2.0}] \
+      [lindex $trunk_y 1] $test_net]
+  }
+  move_loads [list [$gate findITerm CLK]] $test_net
 
   set mux_cells [cells_of u_test_control/u_group_mux_$group]
   foreach inst $mux_cells {
@@ -388,17 +399,55 @@ for {set group 0} {$group < 4} {incr group} {
     }
     dict lappend by_region $region $iterm
   }
+  # the start of each chain, at its clock pins' centre
+  set starts {}
   dict for {region iterms} $by_region {
     set sum_x 0.0
     foreach iterm $iterms { set sum_x [expr {$sum_x + [to_microns [lindex [[$iterm getInst] getLocation] 0]]}] }
-    set chain_x [expr {$sum_x / [llength $iterms]}]
-    # A chain that reaches further than TOP_FAR_CHAIN um has a root of its
-    # own at the mux, since the group root also drives both partitions.
-    set source $root
-    if {abs($chain_x - $x) > [env_or TOP_FAR_CHAIN 1e9]} {
-      set source [clock_buffer clock_group_root_${group}_$region $trunk_master $x $mux_y $mux_net]
+    dict set starts $region [expr {$sum_x / [llength $iterms]}]
+  }
+  # The chains of one spine region share one path from the group root to
+  # a feed buffer at their starts' centre (TOP_REGION_FEED), so that the
+  # root drives one wire to each region: on the fifth run group 3's root
+  # drove three parallel wires of about 50 um toward region 2, one for
+  # each of its chains there, and read 60.6 ps at TT at its loads.
+  set feeds {}
+  if {[env_or TOP_REGION_FEED 0]} {
+    set members {}
+    dict for {region start} $starts {
+      regexp {^(\d+)} $region -> base
+      dict lappend members $base $region
     }
-    set net [repeaters clock_spine_${group}_${region} $trunk_master $x $mux_y $chain_x [expr {$mux_y - $offset}] $source]
+    dict for {base regions} $members {
+      if {[llength $regions] < 2} continue
+      set sum_x 0.0
+      foreach region $regions { set sum_x [expr {$sum_x + [dict get $starts $region]}] }
+      set feed_x [expr {$sum_x / [llength $regions]}]
+      set source $root
+      if {abs($feed_x - $x) > [env_or TOP_FAR_CHAIN 1e9]} {
+        set source [clock_buffer clock_group_root_${group}_$base $trunk_master $x $mux_y $mux_net]
+      }
+      set net [repeaters clock_spine_${group}_${base}_feed $trunk_master $x $mux_y $feed_x [expr {$mux_y - $offset}] $source]
+      set net [clock_buffer clock_spine_${group}_${base}_feed $trunk_master $feed_x [expr {$mux_y - $offset}] $net]
+      foreach region $regions { dict set feeds $region [list $feed_x $net] }
+      puts "clock_tree.tcl: group $group, region $base: [llength $regions] chains on one feed"
+    }
+  }
+  dict for {region iterms} $by_region {
+    set chain_x [dict get $starts $region]
+    if {[dict exists $feeds $region]} {
+      lassign [dict get $feeds $region] from_x source
+      set net [repeaters clock_spine_${group}_${region} $trunk_master $from_x [expr {$mux_y - $offset}] $chain_x [expr {$mux_y - $offset}] $source]
+    } else {
+      # A chain that reaches further than TOP_FAR_CHAIN um has a root of
+      # its own at the mux, since the group root also drives both
+      # partitions.
+      set source $root
+      if {abs($chain_x - $x) > [env_or TOP_FAR_CHAIN 1e9]} {
+        set source [clock_buffer clock_group_root_${group}_$region $trunk_master $x $mux_y $mux_net]
+      }
+      set net [repeaters clock_spine_${group}_${region} $trunk_master $x $mux_y $chain_x [expr {$mux_y - $offset}] $source]
+    }
     for {set stage 0} {$stage < $::env(TOP_SPINE_CHAIN)} {incr stage} {
       set net [clock_buffer clock_spine_${group}_${region}_chain_$stage $chain_master $chain_x \
         [expr {$mux_y - $offset}] $net]

@@ -53,6 +53,34 @@ if {[info exists ::env(TOP_CTS_SPLIT_FANOUT)] && $::env(TOP_CTS_SPLIT_FANOUT) > 
   puts "post_cts.tcl: $total branches split"
 }
 
+# A gate with a tree of its own stands beside its output buffer, which
+# the tree builder moved to the root of that tree: on the fifth run the
+# output aligner's aligned-word gate (ICGx1) stood 51 um from its
+# BUFx24 and read 98.7 ps at TT there, and the routed ECO stage resized
+# six such gates after the balance. Its tie cells go with it.
+if {[info exists ::env(TOP_GATE_OUTPUT)] && $::env(TOP_GATE_OUTPUT) ne ""} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1 || ![string match gate_drive_out_* [[lindex $loads 0] getName]]} continue
+    lassign [[lindex $loads 0] getLocation] buffer_x buffer_y
+    lassign [$inst getLocation] gate_x gate_y
+    if {abs($buffer_x - $gate_x) + abs($buffer_y - $gate_y) < [ord::microns_to_dbu 5]} continue
+    $inst setLocation $buffer_x $buffer_y
+    $inst setPlacementStatus PLACED
+    bring_ties $inst
+    incr moved
+  }
+  detailed_placement
+  puts "post_cts.tcl: $moved gates moved beside their output buffers"
+}
+
 # gated branches first, since they move the region means that the chains
 # are set to
 if {[info exists ::env(TOP_GATE_DIRECT)] && $::env(TOP_GATE_DIRECT) > 0} {
