@@ -387,7 +387,10 @@ from the review of the release 1.1 plan for the top's clock distribution.
        Run top-shallow, fourth run: groups 0 to 2 at 35.2, 35.6 and
        37.5 ps; group 3 at 48.5 ps, its output banks made early by the
        routed ECO stage's stronger bank gates after the chains were set
-       (open; third run: 80.1 ps).
+       (open; third run: 80.1 ps). Fifth run, with every gate behind a
+       ``BUFx24`` of its own: 39.9 ps in func and 43.6 ps in the test
+       modes on the detailed-routed database, before an ECO stage that
+       failed (see T5).
    * - D2
      - ``core_clk`` reaches the partition clock pins 330.6 ps after the port
        at SS (top-clocked) against 250 ps, and this was not measured on the
@@ -498,4 +501,12 @@ from the review of the release 1.1 plan for the top's clock distribution.
        such pins. Fourth run, with each entry split into parts of at most
        30 um behind a ``BUFx16f`` and the gates sized in the routed ECO
        stage at TT as sign-off times them: every pin of the top's trees at
-       or under 59.7 ps at TT, and sign-off's clocks check passes.
+       or under 59.7 ps at TT, and sign-off's clocks check passes. The
+       gates that this stage resized after the chain balance moved their
+       registers' arrivals, so from the fifth run each gate drives its
+       parts or its tree through one ``BUFx24`` beside it. The tree
+       builder moved the nine larger gates' buffers up to 51 um away
+       (98.7 ps at TT), and the stage's resize of six of those gates
+       moved the aligned word 150 ps against the banks at SS (hold
+       -46 ps; the stage stopped). The sixth run moves each such gate
+       beside its buffer before the balance (not yet signed off).

@@ -415,11 +415,15 @@ of equal length. Every net of the distribution is routed at double spacing,
 and a segment longer than 75 um gets an SLVT ``BUFx24`` repeater, so that
 the trunk halves carry one and the quarter-to-tap segments none. Tap g lies
 at the x of the clock pins of partitions g and g+4. At the tap sit group
-g's ICG (fed from the test_clk trunk), its clock mux (fed from the core_clk
+g's ICG (fed from the test_clk trunk through a repeater halfway between
+the quarter buffer and the tap), its clock mux (fed from the core_clk
 trunk and the ICG) and a root ``BUFx24``. The root drives both partition
 clock pins directly, 20 um away, and one spine chain of LVT ``BUFx12`` for
 each spine region that holds registers of the group, starting at their
-centre.
+centre. Where one region holds several chains of the group (its free
+registers, its gates' chain and the larger gates' chains), they share
+one path from the root to an SLVT ``BUFx24`` feed buffer at the centre
+of their starts, so that the root drives one wire to each region.
 
 The tree builder builds the leaf trees below the spine chains with LVT
 ``BUFx16f`` buffers, in clusters of at most 24 sinks within 40 um. A
@@ -438,10 +442,12 @@ LVT ``BUFx16f`` at its centre, and a gate with more than one part is an
 that the chain's length sets their registers at the partitions' depth like
 any other chain's. A larger gated branch (the aligned word, the two output
 banks, the sequence generators' state and the ingress head and spare
-words) has a tree of its own, built below one LVT ``BUFx24`` beside the
-gate, and a spine chain of its own, so that the chain balance sets its
-depth too. A gate thus drives only the short net into its buffer, and its
-size never needs to change after the chains are set. A spine chain that starts more than
+words) has a tree of its own, built below one LVT ``BUFx24``, and a
+spine chain of its own, so that the chain balance sets its depth too. The
+tree builder moves the buffer to its tree's centre, and the gate then
+moves beside it, with its tie cells, before the balance. A gate thus
+drives only the short net into its buffer, and its size never needs to
+change after the chains are set. A spine chain that starts more than
 150 um from its tap has a root of its own at the mux. A tie cell that
 holds one input of a gate moved here alone moves with it.
 

@@ -715,3 +715,52 @@ run: under 54 ps with the same loads); and a repeater halfway between
 the test trunk's quarter buffer and each group gate, since the west
 quarter read 61.1 ps at TT at the two gates 70 um either side (fourth
 run 59.8 ps).
+
+Sixth run
+---------
+
+From the same placed database, at commit 7ecc854 (8 threads), in a
+build folder of its own: ``make FLOW_VARIANT=shallow TOP_WORK=...
+top-cts``, the flow's global route, ``top-route``, ``top-eco`` and
+``top-finish``. Changes from the fifth run's causes:
+
+* After the tree builder and before the balance, each of the nine larger
+  gates moves beside its ``BUFx24``, with its tie cells (post_cts.tcl).
+  On the tree database each stands within one row of its buffer.
+* The chains of one spine region share one path from the group root to
+  an SLVT ``BUFx24`` feed at the centre of their starts
+  (``TOP_REGION_FEED``): group 0's regions 0, 1 and 2 (5, 2 and 2
+  chains) and group 3's regions 3 and 2 (4 and 3 chains). Group 3's root
+  now drives its partition chain and two feeds, where it drove eight
+  loads, three of them wires of about 50 um.
+* A repeater halfway between each test-trunk quarter buffer and its two
+  group gates (``TOP_TEST_TAP_REPEAT``).
+
+Tree step (13:07 to 13:15 UTC): 9 branches split (one in the second
+pass), 9 gates moved beside their buffers, 22 chains trimmed. The
+partition chains took two stages in the first balance round (fourth run
+one, fifth four), and the balance read the partitions' mean register
+arrival at 538 to 543 ps at SS (fourth run 526 to 539). The stage's hold
+repair reached +6.2 ps against its 10 ps margin, and the test modes'
+stage placed 440 delay cells on 374 pins. Global route (13:15 to 13:26
+UTC): no overflow, 632,692 um, setup -0.5 ps and hold +6.5 ps on the
+estimate.
+
+Hold census of the tree database (``--top-stage 4_cts``, pin loads only):
+
+================  ===========  ===========  ===========  ===========
+class             first run    second run   third run    sixth run
+================  ===========  ===========  ===========  ===========
+inside a group    2,627        2,294        2,608        3,083
+between groups    386          349          339          273
+into partitions   0            0            8            3
+ports             1,349        1,349        1,356        1,198
+test modes        121          121          139          129
+all               4,483        4,113        4,450        4,686
+================  ===========  ===========  ===========  ===========
+
+Inside a group 3,073 of the 3,083 sit on scan-in pins, most of them
+placed before the tree step on the shared placed database; the worst
+path is in the output aligner, ``aligned_beat`` to the queue entries'
+scan inputs (37.1 ps of skew at FF between the aligned word's tree and
+the entries' parts).
