@@ -651,8 +651,9 @@ from the same tree database (``make top-hold ECO_SOURCE=4_cts``).
 
 Tree step and global route. The tree step built 137 gate buffers, split
 9 branches (one in a second pass: the root of group 0's region-0 tree)
-and trimmed 23 chains. Its repair placed 1,158 hold buffers (fourth run:
-815) and the test modes' stage 494 delay cells (461). The partition
+and trimmed 23 chains. Its repair's closing line read 1,158 hold buffers
+(fourth run: 815; see the sixth run for what that line counts) and the
+test modes' stage placed 494 delay cells (461). The partition
 chains took four stages in the first balance round (fourth run: one):
 the balance read the partitions' mean register arrival at 585 to 598 ps
 at SS, against 526 to 539 ps on the fourth run. Global route: no
@@ -741,7 +742,7 @@ pass), 9 gates moved beside their buffers, 22 chains trimmed. The
 partition chains took two stages in the first balance round (fourth run
 one, fifth four), and the balance read the partitions' mean register
 arrival at 538 to 543 ps at SS (fourth run 526 to 539). The stage's hold
-repair reached +6.2 ps against its 10 ps margin, and the test modes'
+repair ended at +6.2 ps against its 10 ps margin, and the test modes'
 stage placed 440 delay cells on 374 pins. Global route (13:15 to 13:26
 UTC): no overflow, 632,692 um, setup -0.5 ps and hold +6.5 ps on the
 estimate.
@@ -759,8 +760,11 @@ test modes        121          121          139          129
 all               4,483        4,113        4,450        4,686
 ================  ===========  ===========  ===========  ===========
 
-Inside a group 3,073 of the 3,083 sit on scan-in pins, most of them
-placed before the tree step on the shared placed database; the worst
+Inside a group 3,073 of the 3,083 sit on scan-in pins. The flow's 4,246
+hold cells in this database come from the tree step's repair (the placed
+database holds 2): the repair's closing line (``RSZ-0032``, 19 here)
+counts only its last pass, and so do the 815 and 1,158 hold buffers
+quoted above for the fourth and fifth runs' tree steps. The worst
 path is in the output aligner, ``aligned_beat`` to the queue entries'
 scan inputs (37.1 ps of skew at FF between the aligned word's tree and
 the entries' parts).
