@@ -768,3 +768,43 @@ quoted above for the fourth and fifth runs' tree steps. The worst
 path is in the output aligner, ``aligned_beat`` to the queue entries'
 scan inputs (37.1 ps of skew at FF between the aligned word's tree and
 the entries' parts).
+
+Detailed route: 0 violations (13:30 to 14:51 UTC). Clock report on the
+detailed router's database (``--signoff-top /nonexistent``, 14:52 to
+15:04 UTC), against the fourth and fifth runs at the same stage:
+
+==============================================  ======  =======  ==========  ==========  ==========
+target                                          corner  limit    fourth run  fifth run   sixth run
+==============================================  ======  =======  ==========  ==========  ==========
+core_clk at the partition clock pins            SS      250 ps   273.6 ps    342.8 ps    289.1 ps
+mean register arrival                           SS      600 ps   -           533.7 ps    484.3 ps
+port-path registers from that mean              SS      20 ps    18.5 ps     24.0 ps     13.8 ps
+port-path registers from that mean              FF      20 ps    12.1 ps     15.5 ps     10.7 ps
+skew inside a group (worst group), func         TT      40 ps    45.6 ps     39.9 ps     43.6 ps
+skew inside a group (worst group), test modes   TT      40 ps    -           43.6 ps     43.6 ps
+capture group means apart                       SS      20 ps    7.8 ps      9.2 ps      8.6 ps
+capture group means apart                       FF      20 ps    7.0 ps      4.8 ps      4.5 ps
+clock-pin slew, the top's pins                  TT      60 ps    98.3 ps     98.7 ps     56.4 ps
+==============================================  ======  =======  ==========  ==========  ==========
+
+The report passes with three rows of signoff/pending open (partition
+pins, skew, the partition's leaf slew) and names the port-path and
+capture-mean rows as met. Skew per group at TT in func is 43.6, 35.9,
+37.7 and 39.3 ps, and in the test modes 43.6, 40.7, 37.7 and 39.3 ps:
+group 3 meets the target for the first time. Group 0's late end is
+partition 0's own registers (399.2 ps, the partition's tree), its early
+end the spine's output-aligner stream 0 registers (355.6 ps). The
+partition pins carry two partition chain stages (fourth run one), set
+by group 3's aligner branches, which are one buffer deeper. The top's
+worst clock pin is ``clkbuf_leaf_18_clock_spine_3_3_chain_0_net/A``.
+
+ECO stage (from 14:51 UTC): the clock session at TT found one clock
+cell over 54 ps (``clkbuf_1_0__f_clock_spine_3_3_chain_0_net``, 56.3 ps,
+made ``BUFx24``, 54.8 ps after), against 49 on the fourth run and 11 on
+the fifth, and no gate. Hold before the stage, with the gates' arcs
+unconditional: +3.7 ps in shift and -0.1 ps in capture (8 endpoints),
+-0.7 ps in func, and setup -10.2 ps. With the output budgets of core_clk
+12 ps tighter, setup read -22.2 ps; 23 cells resized for setup and slew
+brought it to +19.0 ps, and left hold at -18.4 ps. The stage then put
+71 delay cells on 67 pins (fourth run 81) and routed every signal net
+again.
