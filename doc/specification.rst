@@ -542,12 +542,20 @@ top-shallow, fourth run; clock report on sign-off's netlist and
 parasitics) the capture-mean target is met (5.1 ps at SS, 4.6 ps at FF),
 the skew target in groups 0 to 2 (35.2, 35.6 and 37.5 ps) and the
 transition target on every pin of the top's own trees (at most 59.7 ps at
-TT). Missed: the partition pins (273.9 ps at SS: the port net's 46 ps and
-one partition chain stage), skew in group 3 (48.5 ps: the output banks,
-whose gates the routed ECO stage made stronger after the chains were
-set), the port paths (30.7 ps at SS, after the same stage split a tree
-root; 18.5 ps before it), and the transition target at four leaf buffers
-of the partition's own tree (64.2 ps), which stays as released. The
+TT). Missed there: the partition pins (273.9 ps at SS: the port net's
+46 ps and one partition chain stage), skew in group 3 (48.5 ps: the
+output banks, whose gates the routed ECO stage made stronger after the
+chains were set), the port paths (30.7 ps at SS, after the same stage
+split a tree root; 18.5 ps before it), and the transition target at four
+leaf buffers of the partition's own tree (64.2 ps), which stays as
+released. On the sixth layout, with every gate behind its own buffer and
+beside it, the region feeds and the test-trunk repeaters (run
+top-shallow, sixth run; clock report on the detailed-routed database,
+before the ECO stage), the port paths (13.8 ps at SS, 10.7 ps at FF),
+the capture means (8.6 and 4.5 ps) and the transition target on the
+top's trees (56.4 ps) are met, and skew is 43.6, 35.9, 37.7 and 39.3 ps
+in groups 0 to 3 in func (43.6, 40.7, 37.7, 39.3 ps in the test modes);
+the partition pins read 289.1 ps, with two partition chain stages. The
 causes are in that record.
 
 Release 1.0 (flow variant ``clocked``) placed the trunks at the spine's
