@@ -234,3 +234,21 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 0
      - 0 (sign-off)
      - 35,356 top cells, 5,903 of them hold cells
+   * - `top-shallow <top-shallow.rst>`_ (shallow, fifth run)
+     - top
+     - detailed route (0 violations); the routed ECO stage stopped at 1,023 delay cells after resizing six larger gates whose buffers the tree builder had moved up to 51 um away (98.7 ps at TT), which moved the aligned word 150 ps against the banks
+     - -0.2 (global route estimate)
+     - n/a
+     - -46.0 (ECO stage, after its resizing)
+     - 0
+     - 0 in the router
+     - n/a
+   * - `top-shallow <top-shallow.rst>`_ (shallow, sixth run)
+     - top
+     - GDS, not yet signed off; gates beside their buffers, region feeds, test-trunk repeaters; clock report on the final layout passes with three pending rows open: the top's clock pins 58.4 ps, port paths 15.7/11.7 ps, capture means met, skew 43.4 ps in group 0 and 35.8 to 38.4 ps in groups 1 to 3, partition pins 288.6 ps
+     - +11.0 (after the ECO stage, both corners)
+     - n/a
+     - -1.0 (after the ECO stage, both corners)
+     - 0
+     - 0 in the router
+     - 34,765 top cells, 5,182 of them hold cells

@@ -542,17 +542,17 @@ tree for slew (62.4 ps at TT as ``BUFx24``) and so moved half its leaves.
 The partition chain stage that remains (42 ps) was set at the tree step
 by group 3's aligner gate chains, now one buffer deeper.
 
-Pictures of the fourth run's final top, the whole layout and its clock
-nets alone (``make top-image FLOW_VARIANT=shallow TOP_IMAGE_STAGE=6_final``
-and ``make doc-images-shallow``):
+Pictures of the final top, the whole layout and its clock nets alone
+(``make top-image FLOW_VARIANT=shallow TOP_IMAGE_STAGE=6_final`` and
+``make doc-images-shallow``; redrawn from the sixth run's final layout):
 
 .. image:: ../doc/images/top_shallow.png
    :width: 500
-   :alt: the final top of the fourth run
+   :alt: the final top of the sixth run
 
 .. image:: ../doc/images/top_shallow_clock.png
    :width: 500
-   :alt: the clock nets of the fourth run's top
+   :alt: the clock nets of the sixth run's top
 
 Hold cells, fourth run
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -808,3 +808,52 @@ unconditional: +3.7 ps in shift and -0.1 ps in capture (8 endpoints),
 brought it to +19.0 ps, and left hold at -18.4 ps. The stage then put
 71 delay cells on 67 pins (fourth run 81) and routed every signal net
 again.
+The reroute ended with 0 violations, and the stage's own timing after it
+read setup +11.0 ps and hold -1.0 ps with both corners and the gates'
+arcs unconditional (15:57 UTC). Finish and GDS followed (16:00).
+
+Final layout (``6_final``, the flow's netlist and extraction; not yet
+through ``signoff run``). Clock report (``--signoff-top /nonexistent``,
+16:00 to 16:11 UTC):
+
+==============================================  ======  =======  =============  =============
+target                                          corner  limit    fourth run     sixth run
+==============================================  ======  =======  =============  =============
+core_clk at the partition clock pins            SS      250 ps   273.9 ps       288.6 ps
+mean register arrival                           SS      600 ps   469.0 ps       483.6 ps
+port-path registers from that mean              SS      20 ps    30.7 ps        15.7 ps
+port-path registers from that mean              FF      20 ps    20.1 ps        11.7 ps
+skew inside a group (worst group), func         TT      40 ps    48.5 ps        43.4 ps
+skew inside a group (worst group), test modes   TT      40 ps    48.5 ps        43.3 ps
+capture group means apart                       SS      20 ps    5.1 ps         8.9 ps
+capture group means apart                       FF      20 ps    4.6 ps         4.4 ps
+clock-pin slew, the top's pins                  TT      60 ps    59.7 ps        58.4 ps
+clock-pin slew, the partition's leaf buffers    TT      60 ps    64.2 ps        64.2 ps
+==============================================  ======  =======  =============  =============
+
+(The fourth run's column is from sign-off's netlist and parasitics.) The
+report passes with three rows open. Skew at TT per group in func is
+43.4, 35.8, 36.9 and 38.4 ps, and in the test modes 43.3, 40.6, 36.9
+and 38.3 ps.
+
+Hold census of the final database (``--top-stage 6_final``):
+
+================  =====================  =====================  =====================
+class             release 1.0 (clocked)  fourth run (shallow)   sixth run (shallow)
+================  =====================  =====================  =====================
+inside a group    3,953                  3,941                  3,438
+between groups    351                    404                    373
+into partitions   2                      53                     45
+ports             1,238                  1,377                  1,197
+test modes        145                    128                    129
+all               5,689                  5,903                  5,182
+top cells         35,452                 35,356                 34,765
+================  =====================  =====================  =====================
+
+Inside a group 3,416 of the 3,438 sit on scan-in pins. Pictures of the
+sixth run's final top and its clock nets (``make top-image
+FLOW_VARIANT=shallow TOP_IMAGE_STAGE=6_final`` and ``make
+doc-images-shallow``) replace the fourth run's above.
+
+Not yet run on this layout: ``signoff run``, the other own checks (flat
+timing among them) and the hold margin study.
