@@ -432,9 +432,9 @@ from the review of the release 1.1 plan for the top's clock distribution.
      - Hold cells are counted by class on each layout (hold_census), and
        each class is explained from its paths, their uncommon latency and
        their delay at FF.
-     - Hold census of release 1.0 and of the new layouts: 5,689, 5,125
-       and 5,903 cells on the final databases (run top-shallow, third and
-       fourth runs). The
+     - Hold census of release 1.0 and of the new layouts: 5,689, 5,125,
+       5,903 and 5,182 cells on the final databases (run top-shallow,
+       third, fourth and sixth runs). The
        margin study (``hold_margin``) finds 12 of 8,491 endpoints more
        than 10 ps worse at sign-off than on the global route's estimate,
        so the 10 ps margin stays.
