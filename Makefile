@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # the released variants, which every target builds unless FLOW_VARIANT
 # names another
 RELEASE_PARTITION_VARIANT = clocked
-RELEASE_TOP_VARIANT = clocked
+RELEASE_TOP_VARIANT = shallow
 PARTITION_FLOW_VARIANT = $(or $(FLOW_VARIANT),$(RELEASE_PARTITION_VARIANT))
 
 PARTITION_CONFIG := $(CURDIR)/flow/partition/config.mk

@@ -62,7 +62,7 @@ test-flow-top:
 doc-images-shallow:
 	convert build/top/images/shallow/layout.png -resize 700x -strip -colors 128 doc/images/top_shallow.png
 	convert build/top/images/shallow/clock.png -resize 700x -strip -colors 64 doc/images/top_shallow_clock.png
-TOP_PICTURE_VARIANT ?= clocked
+TOP_PICTURE_VARIANT ?= shallow
 doc-images:
 	convert $(PARTITION_REPORTS)/final_all.webp.png -resize 400x -strip -colors 128 doc/images/partition.png
 	convert $(PARTITION_REPORTS)/final_placement.webp.png -resize 400x -strip -colors 128 doc/images/partition_placement.png

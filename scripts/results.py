@@ -17,8 +17,13 @@ class CheckError(Exception):
     pass
 
 
+# the released variants, as RELEASE_PARTITION_VARIANT and RELEASE_TOP_VARIANT
+# in the Makefile
+RELEASE_VARIANTS = {"partition": "clocked", "top": "shallow"}
+
+
 def variant(level, given=None):
-    return given or os.environ.get(f"{level.upper()}_VARIANT") or os.environ.get("FLOW_VARIANT") or "clocked"
+    return given or os.environ.get(f"{level.upper()}_VARIANT") or os.environ.get("FLOW_VARIANT") or RELEASE_VARIANTS[level]
 
 
 def results(level, name):

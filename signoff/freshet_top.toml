@@ -3,7 +3,7 @@ design = "design.json"
 patience = 8
 
 [vars]
-variant = "clocked"
+variant = "shallow"
 views = "built"
 partition = "build/partition/results/asap7/freshet_partition/clocked"
 
