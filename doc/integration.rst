@@ -11,45 +11,54 @@ carrier 0) is placed R0 and the south row (``u_partition_4`` to
 the spine. Ports, registers and their timing are given in Interfaces of
 FRESHET-CE, and the function in the FRESHET-CE specification.
 
-Both levels are the clocked variants. The partition's ``core_clk`` pin sits
-at the middle of its spine-facing edge and each SRAM has a clock leaf buffer
-of its own. The top carries the clock distribution of the specification
-(section Clock distribution), with a trunk from the middle channel to a tap
-under each stagger group's two partitions.
+The partition is flow variant ``clocked`` and the top flow variant
+``shallow``. The partition's ``core_clk`` pin sits at the middle of its
+spine-facing edge and each SRAM has a clock leaf buffer of its own. At the
+top, ``core_clk`` and ``test_clk`` each climb from their pins in the middle
+channel to a trunk of two buffer stages in the spine's first rows, which
+feeds a tap under each stagger group's two partition clock pins. There the
+group's clock gate, mux and root drive the two partitions and one spine
+chain for each region that holds registers of the group (FRESHET-CE
+specification, section Clock distribution).
 
-Both levels give SIGNOFF PASS in a whole sign-off run: the partition
-with 29 checks (run partition-clocked) and the top with 29 checks on the
-layout of run top-closure, whose routed ECO stage ran a second time with
-the stage of the present flow (timing met in every mode at every corner,
-no slew pin over the limit, clean routing, DRC and LVS). Every own check
-passes on that layout. Release 1.0 is the design and flow of commit
-737cc9d: ``make signoff`` from a clean checkout of it rebuilt both levels
-with the same figures and gave SIGNOFF PASS at both, and ``signoff run
---release`` of each level passed (FRESHET-CE release 1.0). Its top
-variant is named ``clocked``, and its hand-off is the one that the
-commands below write. The open items are listed under Known weaknesses.
+The layout of this hand-off is the one of run top-shallow, sixth run
+(commit 7ecc854). Its whole sign-off run gives SIGNOFF PASS with 30
+checks: timing is met in every mode at every corner (setup +14.3 ps at SS,
+hold +3.0 ps at FF), no pin is over the slew limit, and routing, DRC and
+LVS are clean. Every own check passes on it, the clock report with three
+of the specification's clock targets open (Known weaknesses). The
+partition is unchanged and gives SIGNOFF PASS with 29 checks (run
+partition-clocked).
 
-Every measured figure below names its run: partition-clocked and
-top-guided for the layouts and their sign-off, top-clocked for the earlier
-layout of the top with the same clock distribution without repeaters, and
-checks-clocked for the project's own checks on the layouts of
-partition-clocked and top-clocked. Positions and sizes without a run come from
-the flow's scripts. Pin positions were read for these notes from the
-committed LEF and from the top's final layout, and one set of clock
-arrivals from the top's sign-off netlist and parasitics, as marked.
+Release 1.0 is the design and flow of commit 737cc9d (FRESHET-CE release
+1.0), with the top in flow variant ``clocked``. Release 1.1 keeps its RTL,
+its partition and the partition's views, the constraints, the floorplan
+and the pins, and changes only the top's clock distribution.
+``make top FLOW_VARIANT=clocked`` still builds release 1.0's top.
+
+Every measured figure below names its run: partition-clocked for the
+partition's layout and sign-off, and top-shallow (sixth run) for the top's
+layout, its whole sign-off run, its clock report and the project's own
+checks on it. Release 1.0's runs are named only where a figure is
+unchanged by release 1.1, and in the comparison at the end. Positions and
+sizes without a run come from the flow's scripts. Pin positions were read
+for these notes from the committed LEF and from the top's final layout,
+as marked.
 
 Views
 -----
 
 ``make handoff`` builds the views from the final databases of both levels.
 ``PARTITION_VARIANT`` and ``TOP_VARIANT`` name the variants and default to
-``FLOW_VARIANT``, which is ``base``, so the hand-off of these layouts needs
-``PARTITION_VARIANT=clocked TOP_VARIANT=clocked``. It writes them under
-``build/handoff/partition/clocked`` and ``build/handoff/top/clocked``, each
-folder with a ``SHA256SUMS`` file, and ``make handoff-views`` copies the
+the released ones, ``clocked`` for the partition and ``shallow`` for the
+top (``RELEASE_PARTITION_VARIANT`` and ``RELEASE_TOP_VARIANT`` in the
+Makefile), so ``make handoff`` without variables writes them under
+``build/handoff/partition/clocked`` and ``build/handoff/top/shallow``, each
+folder with a ``SHA256SUMS`` file. ``make handoff-views`` copies the
 partition's LEF and Liberty into ``views/``, where they are committed. The
-package of the clocked variants was read for these notes, and its partition
-LEF and Liberty are the committed views byte for byte.
+partition's LEF and Liberty files that ``make handoff-abstract`` wrote from
+its final database were compared for these notes with ``views/`` and are
+equal byte for byte. The top's folder was not read for these notes.
 
 .. list-table::
    :header-rows: 1
@@ -122,12 +131,12 @@ The top is timed as its sign-off times it, from the top's netlist and SPEF
 and the partition's Liberty at the same corner, one corner a session. A flat
 analysis with both netlists and both SPEFs (the partition's once for each
 copy) is possible. Its port budgets then count from the register nearest the
-mean of all registers, partitions included, which now lies within a few ps
-of the top's own reference. Flat, one func setup path from ``eq_tready``
-into ``u_output_aligner/g_read[1].u_slice`` misses by 0.6 ps at SS, where
-sign-off gives +11.1 ps, and hold shows the misses of sign-off (run
-checks-clocked). The package holds no abstract of the top itself, so the
-chip places it from its GDS and times it from its netlist.
+mean of all registers, partitions included, which on this layout lies 1.5 ps
+after the top's own mean at SS (483.6 against 482.1 ps). Flat, func setup
+is +14.3 ps at SS, as in sign-off, and hold at FF +3.1 ps in func and
++3.0 ps in capture (run top-shallow, sixth run). The package holds no
+abstract of the top itself, so the chip places it from its GDS and times
+it from its netlist.
 
 Pins
 ----
@@ -179,7 +188,9 @@ row, on every eighth M7 track, at least 0.4 um clear of the M7 supply
 straps, and each net runs straight up M7 over its partition to its port
 buffer in the spine's first rows above the pin. The supply pins are the M9
 straps. Positions are pin centres from the die's south-west corner, read
-from the final layout of run top-guided.
+from the final layout of run top-shallow, sixth run. They are the same as
+on release 1.0's layout (run top-guided), since the floorplan and pins did
+not change.
 
 .. list-table::
    :header-rows: 1
@@ -259,34 +270,34 @@ per rail. The top's share is taken at the partition pins, and the two add.
      - partition-clocked
    * - VDD, workload
      -
-     - 1.84% (12.9 mV)
+     - 1.83% (12.8 mV)
      -
-     - top-clocked
+     - top-shallow, sixth run
    * - VSS, workload
      -
      - 1.52% (10.7 mV)
      -
-     - top-clocked
+     - top-shallow, sixth run
    * - VDD, 1.25 x workload
      - 0.19% (1.30 mV)
-     - 1.96% (13.70 mV)
-     - 2.14% (15.00 mV)
-     - checks-clocked
+     - 1.94% (13.60 mV)
+     - 2.13% (14.90 mV)
+     - top-shallow, sixth run
    * - VSS, 1.25 x workload
      - 0.18% (1.25 mV)
      - 1.76% (12.30 mV)
      - 1.94% (13.55 mV)
-     - checks-clocked
+     - top-shallow, sixth run
    * - VDD, shift (group 1)
      - 0.15% (1.03 mV)
      - 1.50% (10.50 mV)
      - 1.65% (11.53 mV)
-     - checks-clocked
+     - top-shallow, sixth run
    * - VSS, shift (group 1)
      - 0.13% (0.89 mV)
-     - 1.34% (9.40 mV)
-     - 1.47% (10.29 mV)
-     - checks-clocked
+     - 1.35% (9.42 mV)
+     - 1.47% (10.30 mV)
+     - top-shallow, sixth run
 
 The first three rows are sign-off's static analysis. The others are the
 project's ``ir_budget`` check, whose workload load is 1.25 times each cell's
@@ -311,20 +322,20 @@ Power
      - partition-clocked
    * - func, workload, TT
      - top with eight partitions
-     - 258.8 mW, each partition 30.66 mW
-     - top-clocked
+     - 260.07 mW, each partition 30.66 mW, the top's own cells 14.8 mW (its clock network 6.5 mW)
+     - top-shallow, sixth run
    * - func, 1.25 x workload (IR load)
      - top with eight partitions
-     - 278.4 mW
-     - checks-clocked
+     - 280.0 mW
+     - top-shallow, sixth run
    * - shift, one group's 2.5 ns window
      - partition
      - 25.50 mW shifting, 1.29 mW in another group's window
-     - checks-clocked
+     - top-shallow, sixth run
    * - shift, windows of groups 0 to 3
      - top with eight partitions
-     - 65.4, 60.3, 59.3 and 62.5 mW
-     - checks-clocked
+     - 65.8, 60.6, 59.3 and 62.6 mW
+     - top-shallow, sixth run
    * - capture, memory BIST, idle
      -
      - not estimated
@@ -410,13 +421,19 @@ Clock arrival
 ~~~~~~~~~~~~~
 
 The partition's tree is rooted at its ``core_clk`` pin. At the top,
-``core_clk`` and ``test_clk`` each run through a trunk of two buffer stages from
-the middle channel to a tap under each group's two partition clock pins,
-where the group's clock gate, mux and root sit. Delay chains from the root
-feed the two partition pins and the spine's leaf trees, and the flow sets
-each chain's length from the measured arrivals. The hclk registers take a
-chain of their own from group 1's tap, and the test-control registers one
-from the test_clk trunk.
+``core_clk`` and ``test_clk`` each climb about 160 um on M7 from their pins
+to the centre buffer of a trunk of two SLVT ``BUFx24`` stages in the
+spine's first rows. The centre buffer drives a quarter buffer in each half,
+through one repeater, and each quarter buffer the taps of its half. Tap g
+lies at the x of the clock pins of partitions g and g+4 and holds the
+group's clock gate, fed from the test_clk trunk through a repeater, its
+clock mux and a root ``BUFx24``. On this layout each root feeds its two
+partition pins through two ``BUFx12`` partition chain stages, and the spine
+through one chain for each region that holds registers of the group. The
+chains of one region share a feed buffer where there are several. The hclk
+registers take a chain of their own from group 1's tap, and the
+test-control registers one from the test_clk trunk's centre. The flow sets
+each chain's length from the measured arrivals at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -441,76 +458,189 @@ from the test_clk trunk.
    * - partition, SRAM clock pins, worst slew
      - 19.8 ps
      - TT
-     - checks-clocked
-   * - top, ``core_clk`` port to the partitions' clock pins
-     - 330.6 ps at SS, 233.7 ps at FF, TT not recorded
-     - SS, FF
-     - top-clocked
-   * - top, ``core_clk`` port to each of the eight partition clock pins, late rising arrival without derates (read for these notes)
-     - 328.6 to 350.9 ps, 263.4 to 282.6 ps, 229.8 to 247.4 ps, latest at ``u_partition_1`` and ``u_partition_5``
+     - top-shallow, sixth run
+   * - top, ``core_clk`` port to each of the eight partition clock pins
+     - 281.1 to 288.6 ps, 219.0 to 224.9 ps, 186.6 to 191.5 ps, latest at ``u_partition_6``
      - SS, TT, FF
-     - top-clocked
+     - top-shallow, sixth run
    * - top, ``core_clk`` port to the top's own registers, mean (sign-off)
-     - 518.5 ps, 409.2 ps, 350.1 ps
+     - 482.1 ps, 371.8 ps, 312.8 ps
      - SS, TT, FF
-     - top-clocked
-   * - top, registers on port paths, furthest from that mean
-     - 31.7 ps, 25.8 ps, 21.9 ps
+     - top-shallow, sixth run
+   * - top, registers on port paths, furthest from that mean (sign-off)
+     - 17.2 ps, 11.9 ps, 9.6 ps
      - SS, TT, FF
-     - top-clocked
+     - top-shallow, sixth run
    * - top, core_clk, mean register insertion of groups 0 to 3, partitions included
-     - 529.8, 544.7, 529.6, 521.0 ps
+     - 482.5, 479.3, 487.0, 485.4 ps
      - SS
-     - checks-clocked
+     - top-shallow, sixth run
    * - the same
-     - 418.4, 429.4, 417.4, 408.8 ps
+     - 370.8, 368.4, 374.7, 373.4 ps
      - TT
-     - checks-clocked
+     - top-shallow, sixth run
    * - the same
-     - 357.8, 367.1, 356.2, 348.1 ps
+     - 309.8, 307.7, 312.8, 312.3 ps
      - FF
-     - checks-clocked
+     - top-shallow, sixth run
    * - top, core_clk, skew inside groups 0 to 3, earliest to latest register
-     - 61.4, 48.7, 50.5, 94.8 ps
+     - 43.4, 35.8, 36.9, 38.4 ps
      - TT
-     - checks-clocked
+     - top-shallow, sixth run
    * - top, group test clocks in shift and capture, mean insertion of groups 0 to 3
-     - 557.1, 582.2, 546.5, 539.2 ps
+     - 539.4, 548.3, 545.0, 543.2 ps
      - SS
-     - checks-clocked
+     - top-shallow, sixth run
    * - the same
-     - 439.3, 456.0, 427.8, 420.2 ps
+     - 411.4, 416.8, 416.4, 414.4 ps
      - TT
-     - checks-clocked
+     - top-shallow, sixth run
    * - the same
-     - 374.2, 386.7, 362.7, 355.3 ps
+     - 341.3, 344.8, 345.8, 344.1 ps
      - FF
-     - checks-clocked
-   * - top, hclk registers, mean and skew
-     - 411.8 ps and 9.0 ps, 315.3 ps and 8.5 ps, 262.8 ps and 8.6 ps
-     - SS, TT, FF
-     - checks-clocked
-   * - top, test_clk registers (``count[0]``, ``count[1]``, ``scan_enable_retimed``), mean and skew
-     - 603.9 ps and 0.2 ps, 465.2 ps and 0.2 ps, 389.0 ps and 0.1 ps
-     - SS, TT, FF
-     - checks-clocked
-   * - top, ``se_sample`` register
-     - 602.1 ps, 462.3 ps, 385.6 ps
-     - SS, TT, FF
-     - checks-clocked
-   * - top, register clock pins, worst slew
-     - 55.4 ps (``u_output_aligner`` entry flops)
+     - top-shallow, sixth run
+   * - top, group test clocks in shift and capture, skew inside groups 0 to 3
+     - 43.3, 40.6, 36.9, 38.3 ps
      - TT
-     - checks-clocked
+     - top-shallow, sixth run
+   * - top, hclk registers, mean and skew
+     - 391.0 ps and 9.1 ps, 299.6 ps and 8.7 ps, 250.4 ps and 8.9 ps
+     - SS, TT, FF
+     - top-shallow, sixth run
+   * - top, test_clk registers (``count[0]``, ``count[1]``, ``scan_enable_retimed``), mean and skew
+     - 562.5 ps and 0.4 ps, 422.8 ps and 0.4 ps, 346.2 ps and 0.4 ps
+     - SS, TT, FF
+     - top-shallow, sixth run
+   * - top, ``se_sample`` register
+     - 561.5 ps, 420.7 ps, 343.4 ps
+     - SS, TT, FF
+     - top-shallow, sixth run
+   * - top, register clock pins, worst slew
+     - 47.5 ps (``u_re_fanout/g_lane[2].u_beat`` output flops)
+     - TT
+     - top-shallow, sixth run
+   * - top, other clock pins from each port's first buffer on, worst slew
+     - 58.4 ps (``clkbuf_leaf_18_clock_spine_3_3_chain_0_net/A``)
+     - TT
+     - top-shallow, sixth run
+   * - partition tree in the flat design, worst slew
+     - 64.2 ps (``clkbuf_leaf_110_core_clk/A``), four leaf-buffer inputs over 60 ps in every copy
+     - TT
+     - top-shallow, sixth run
 
 Sign-off's partition figures are timed with the func constraints, which put
 ``BUFx4_ASAP7_75t_R`` on every input, ``core_clk`` included, and the views
-leave that driver out. The figures of the own clock report are flat, with
-both netlists and both levels' parasitics, and the skews and test-clock
-means are the same in shift and capture. The row read for these notes comes
-from the top's sign-off netlist and parasitics with the partition's views,
-timed with OpenSTA and its derates removed. Its ranges hold the run's own
-figures at SS and FF, which are the ones compared with the specification.
+leave that driver out. The rows marked sign-off come from the top's
+sign-off, which times the top with the partition's views. The other top
+figures come from the own clock report, which times the flat design with
+both netlists and both levels' parasitics and takes each register midway
+between its early and late arrival. On the sixth layout it gives the same
+figures from the flow's netlist and extraction as from sign-off's netlist
+and parasitics. A partition's clock pin is read at the input of its first
+tree buffer, because OpenSTA keeps no timing at a hierarchical pin.
+
+The latest partition pin, ``u_partition_6``'s, is reached at SS through
+these stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - stage
+     - cells
+     - delay with wire
+   * - port net (climb)
+     - driver of the constraints
+     - 46.4 ps
+   * - trunk (centre buffer, repeater, east quarter buffer)
+     - three ``BUFx24`` SLVT
+     - 124.4 ps
+   * - group 2's clock mux
+     - two ``NAND2x2`` SLVT
+     - 24.7 ps
+   * - group root
+     - ``BUFx24`` SLVT
+     - 28.2 ps
+   * - partition chain
+     - two ``BUFx12`` LVT
+     - 64.9 ps
+   * - partition clock pin
+     -
+     - 288.6 ps
+
+The far end of each clock port's net, at the first buffer about 160 um up,
+is set by the chip's driver on the pin, ``BUFx4_ASAP7_75t_R`` in the
+constraints. The clock report lists it but does not judge it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 20 21 21
+
+   * - port
+     - far-end pin
+     - slew at the pin, SS, TT, FF
+     - slew at the far end, SS, TT, FF
+     - delay, SS, TT, FF
+   * - ``core_clk``
+     - ``clock_core_centre/A``
+     - 82.1, 51.2, 33.8 ps
+     - 101.1, 78.6, 69.3 ps
+     - 46.4, 34.1, 28.4 ps
+   * - ``test_clk``
+     - ``clock_test_centre/A``
+     - 82.3, 51.2, 33.7 ps
+     - 101.0, 78.2, 68.8 ps
+     - 46.6, 34.2, 28.4 ps
+   * - ``hclk``
+     - ``clock_hclk_entry/A``
+     - 68.2, 40.3, 23.8 ps
+     - 102.4, 86.7, 81.1 ps
+     - 44.1, 34.6, 30.5 ps
+
+The clock report also drives the clock ports with stronger buffers in
+turn, after its judged figures are taken. For ``core_clk`` it gives the
+figures below (``test_clk`` is within 0.5 ps of them). The times start at
+the port, so the chip driver's own delay comes on top. A driver of
+``BUFx16f_ASAP7_75t_R`` or stronger brings the far end under 60 ps at TT
+and makes the first buffer's output about 28 ps earlier at SS, which
+would bring the partition clock pins to about 261 ps at SS. ``hclk``
+feeds a longer net, whose far end stays at 70 to 74 ps at TT with any of
+these drivers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - driver on ``core_clk``
+     - far-end slew, SS
+     - net delay, SS
+     - first buffer output, SS
+     - far-end slew, TT
+   * - ``BUFx4_ASAP7_75t_R`` (the constraints')
+     - 101.1 ps
+     - 46.4 ps
+     - 83.1 ps
+     - 78.6 ps
+   * - ``BUFx8_ASAP7_75t_R``
+     - 74.4 ps
+     - 31.3 ps
+     - 65.3 ps
+     - 64.2 ps
+   * - ``BUFx12_ASAP7_75t_R``
+     - 66.8 ps
+     - 27.0 ps
+     - 60.0 ps
+     - 60.3 ps
+   * - ``BUFx16f_ASAP7_75t_R``
+     - 61.6 ps
+     - 22.8 ps
+     - 55.1 ps
+     - 57.6 ps
+   * - ``BUFx24_ASAP7_75t_R``
+     - 59.5 ps
+     - 21.1 ps
+     - 53.1 ps
+     - 56.2 ps
 
 Against the specification's clock targets:
 
@@ -526,47 +656,52 @@ Against the specification's clock targets:
    * - core_clk at the partition clock pins, after the port
      - SS
      - 250 ps
-     - 330.6 ps, missed
-     - top-clocked
+     - 288.6 ps, missed
+     - top-shallow, sixth run
    * - mean register arrival, partitions included
      - SS
      - 600 ps
-     - 530.6 ps
-     - checks-clocked
+     - 483.6 ps, met
+     - top-shallow, sixth run
    * - registers on port paths, from that mean
      - SS and FF
      - 20 ps
-     - 31.7 ps and 21.9 ps from the top's own register mean, missed
-     - top-clocked
-   * - skew inside a group
+     - 15.7 ps and 11.7 ps, met
+     - top-shallow, sixth run
+   * - skew inside a group, func
      - TT
      - 40 ps
-     - 48.7 to 94.8 ps, missed
-     - checks-clocked
+     - 35.8 to 43.4 ps, missed in group 0
+     - top-shallow, sixth run
+   * - skew inside a group, shift and capture
+     - TT
+     - 40 ps
+     - 36.9 to 43.3 ps, missed in groups 0 and 1
+     - top-shallow, sixth run
    * - group means in capture, from each other
      - SS and FF
      - 20 ps
-     - 43.0 ps and 31.4 ps, missed
-     - checks-clocked
-   * - slew at every clock pin
+     - 8.9 ps and 4.4 ps, met
+     - top-shallow, sixth run
+   * - slew at every clock pin, the top's own
      - TT
      - 60 ps
-     - 55.4 ps at the register clock pins, buffer inputs not judged
-     - checks-clocked
+     - 58.4 ps, met
+     - top-shallow, sixth run
+   * - slew at every clock pin, the partitions'
+     - TT
+     - 60 ps
+     - 64.2 ps, missed
+     - top-shallow, sixth run
 
-Inside the clock networks, where neither sign-off nor the own clock check
-judges slew, buffer inputs reach 215.3 ps at TT at the test_clk trunk's
-centre buffer and 203.6 ps at the first repeater on ``core_clk``. Both are
-driven from their pins over the middle channel by the constraints'
-``BUFx4_ASAP7_75t_R``, so the chip's own driver on those pins sets them.
-Further in, the first stages of two spine chains see 169.1 ps and
-111.0 ps, and the west quarter buffer of the core_clk trunk 116.2 ps
-(checks-clocked).
+Each of the three misses stands as an open item of sign-off's pending list
+(``clock_report_partition_pins``, ``clock_report_skew`` and
+``clock_report_slew``), so the clock report shows it as open and passes.
 
 The top's port budgets count from its own registers, so a chip that times
-the block from its ``core_clk`` port sees their insertion, about 0.52 ns at
-SS (518.5 ps at SS, 409.2 ps at TT and 350.1 ps at FF, run top-clocked),
-ahead of every budget below.
+the block from its ``core_clk`` port sees their insertion, about 0.48 ns
+at SS (482.1 ps at SS, 371.8 ps at TT and 312.8 ps at FF, run top-shallow,
+sixth run), ahead of every budget below.
 
 Port budgets
 ------------
@@ -738,7 +873,7 @@ send the compaction command, compact 16 steps and return the signatures.
      - source
    * - ``BIST_CYCLES``
      - 5,148
-     - bench run ``bist`` on the RTL, and both final netlists of both levels in run checks-clocked
+     - bench run ``bist`` on the RTL, and the final netlists of both levels in run top-shallow, sixth run
    * - ``SIGNATURE0`` to ``SIGNATURE7``
      - 0x65730B7F each
      - the reference model, good memories
@@ -746,10 +881,11 @@ send the compaction command, compact 16 steps and return the signatures.
      - 5.15 us
      - from ``BIST_CYCLES``
 
-In run checks-clocked all eight signatures matched on the netlists, and the
-two fault runs (an address bit of partition 0's ``grid0`` stuck at 0, and
-every output of partition 5's ``cov1`` stuck at 0) changed only the faulty
-partition's signature. The power drawn during a run was not estimated.
+In run top-shallow, sixth run, all eight signatures matched on the
+netlists of both levels, and the two fault runs (an address bit of
+partition 0's ``grid0`` stuck at 0, and every output of partition 5's
+``cov1`` stuck at 0) changed only the faulty partition's signature. The
+power drawn during a run was not estimated.
 
 SRAM models
 -----------
@@ -804,45 +940,157 @@ Design
 * The SRAMs' SS and FF timing is the typical view derated (SRAM models,
   above).
 
-Implementation (runs top-closure, top-guided, top-clocked and checks-clocked)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Implementation (run top-shallow, sixth run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top layout of this hand-off is that of run top-closure after the
-second run of its routed ECO stage, whose whole sign-off run gives SIGNOFF
-PASS. The clock arrival and skew figures of this document were measured
-on the layout of run top-clocked, which has the same distribution without
-the repeaters, unless they name another run.
+Worst slack of register and port paths together in the top's whole
+sign-off run:
 
-* Run top-guided missed hold in shift and capture by up to 34.3 ps at FF
-  on ``scan_in[176]`` into ``u_output_aligner/aligned_beat[145]`` SI, and
-  slew at 169 pins of ordinary nets at SS (worst 0.398 ns). Run top-closure
-  closes both: setup +12.5 ps at SS, hold +0.7 ps (func) and +2.2 ps (test
-  modes) at FF, no slew pin over the limit (worst 0.283 ns at
-  ``u_re_fanout/g_lane[6].u_beat/_070_/Y``, after the stage sized the
-  four inverters that drive about 240 um into partition 6), and flat timing
-  passes. The margins are small: 0.7 ps of func hold at FF and 12.5 ps of
-  setup at SS.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - func
+     - +14.3 / +29.0 ps
+     - +116.9 / +14.5 ps
+     - +159.0 / +3.0 ps
+   * - shift
+     - +1,059.1 / +29.0 ps
+     - +1,200.7 / +14.5 ps
+     - +1,254.4 / +3.5 ps
+   * - capture
+     - +1,059.1 / +29.0 ps
+     - +1,200.7 / +14.5 ps
+     - +1,254.4 / +3.0 ps
+
+* The margins are thin where they bind. Func hold at FF is +3.0 ps
+  (``eq_tready`` into ``u_output_aligner/bank_valid[0]``), hold in the
+  test modes +3.5 ps (shift) and +3.0 ps (capture), and func setup at SS
+  +14.3 ps (``u_fft_ingress/hold`` into
+  ``g_carrier[1].u_dmrs_gold/next_c_init[30]``). Flat timing of both
+  levels agrees: func setup +14.3 ps at SS and hold +3.1 ps at FF. The
+  worst slew of a signal pin is 0.302 ns at SS
+  (``u_re_fanout/g_lane[6].u_beat/_070_/Y``) against the 0.32 ns limit.
+* Sign-off's DRC deck ran on 404 of the die's 2,016 windows, and its LVS
+  traces metal and vias to the cells' pins, since the kit has no LVS deck.
 * On the tester, a scan input's own board delay adds to the hold of its
   path.
-* The layout of run top-clocked missed four of the specification's clock
-  targets (Clock arrival, above): core_clk reaches the partition clock pins
-  330.6 ps after the port at SS against 250 ps, the registers on port paths
-  lie up to 31.7 ps from the mean at SS against 20 ps, skew inside a group
-  is up to 94.8 ps at TT against 40 ps (group 3, from the output aligner's
-  131 gated branches, which the tree builder does not balance against each
-  other), and the capture means of the four groups lie 43.0 ps apart at SS
-  against 20 ps. The repeaters of run top-guided raise the balanced target
-  at the partition pins to 594.6 ps at SS on placement parasitics. On the
-  layout of run top-closure three are still missed: skew inside group 3 is
-  107.2 ps at TT, the capture means lie 24.0 ps apart at SS (14.7 ps at
-  FF), by clock_report, and port-path registers lie up to 45.2 ps from the
-  mean at SS (27.8 ps at FF), by sign-off's clocks check against its own
-  50 ps. The partition-pin arrival was not measured on that layout.
-* Slew inside the top's clock networks is judged by no check, and buffer
-  inputs there reached 215.3 ps at TT in run top-clocked (Clock arrival,
-  above).
-* Flat timing failed on the layouts of runs top-clocked and top-guided on
-  their hold misses, and passes on the layout of run top-closure (func
-  setup +12.5 ps at SS, hold +0.7 ps at FF).
-* ``make signoff`` ran end to end from a clean checkout of commit 737cc9d
-  and gave SIGNOFF PASS at both levels (runs/make-signoff, third run).
+* core_clk reaches the partition clock pins 288.6 ps after the port at SS,
+  against 250 ps. The climb takes 46.4 ps with the constraints' driver and
+  the two partition chain stages 64.9 ps (Clock arrival, above). The
+  chain stages were set at the tree step by the deepest spine chains,
+  those of group 3's aligner branches. A ``BUFx16f_ASAP7_75t_R`` or
+  stronger driver on the pin makes the first buffer about 28 ps earlier
+  at SS, which still leaves about 261 ps.
+* Skew inside group 0 is 43.4 ps at TT in func and 43.3 ps in the test
+  modes, and inside group 1 40.6 ps in the test modes, against 40 ps.
+  Group 0 spans from spine registers of ``g_carrier[1].u_dmrs_gold`` and
+  the output aligner's stream 0 (355.0 ps in func) to partition 0's own
+  registers (398.4 ps). In the test modes group 1 spans from the AHB-Lite
+  registers, which take group 1's test clock through their mux (404.1 ps),
+  to partition 5's registers (444.7 ps).
+* Four leaf-buffer inputs of the partition's own tree read 60.9 to
+  64.2 ps at TT in all eight copies, against 60 ps. They were over on
+  release 1.0's layout as well (run clock-baseline) and belong to the
+  released partition, which release 1.1 keeps.
+* The slew and delay of the clock ports' own nets are left to the chip's
+  driver (Clock arrival, above).
+* The top holds 5,182 hold and delay cells, against 5,689 in release
+  1.0's final database, both counted by the hold census in run
+  top-shallow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - class of the worst path through the cell
+     - release 1.0
+     - release 1.1
+   * - inside a group
+     - 3,953
+     - 3,438
+   * - between groups
+     - 351
+     - 373
+   * - into partitions
+     - 2
+     - 45
+   * - ports
+     - 1,238
+     - 1,197
+   * - test modes only
+     - 145
+     - 129
+   * - all
+     - 5,689
+     - 5,182
+
+Inside a group 3,416 of the 3,438 cells sit on scan-in pins.
+
+Release 1.0
+-----------
+
+Release 1.0's top (flow variant ``clocked``) differs from this one only in
+its clock distribution. Its figures, against those of run top-shallow,
+sixth run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 22 20
+
+   * - figure
+     - release 1.0
+     - run
+     - release 1.1
+   * - setup, func, SS
+     - +12.5 ps
+     - top-closure
+     - +14.3 ps
+   * - hold, func, FF
+     - +0.7 ps
+     - top-closure
+     - +3.0 ps
+   * - hold, shift and capture, FF
+     - +2.2 ps
+     - top-closure
+     - +3.5 and +3.0 ps
+   * - power on the workload, TT
+     - 259.89 mW
+     - top-closure
+     - 260.07 mW
+   * - wire
+     - 526,349 um
+     - top-closure
+     - 524,130 um
+   * - core_clk at the partition clock pins, SS
+     - 339.1 ps
+     - clock-baseline
+     - 288.6 ps
+   * - mean register arrival, partitions included, SS
+     - 532.5 ps
+     - clock-baseline
+     - 483.6 ps
+   * - registers on port paths, from that mean, SS and FF
+     - 48.0 and 29.6 ps
+     - clock-baseline
+     - 15.7 and 11.7 ps
+   * - skew inside a group, worst group, TT
+     - 107.8 ps (group 3)
+     - clock-baseline
+     - 43.4 ps (group 0)
+   * - group means in capture, apart, SS and FF
+     - 24.7 and 15.5 ps
+     - clock-baseline
+     - 8.9 and 4.4 ps
+   * - slew at the top's own clock pins, TT
+     - 58.6 ps
+     - clock-baseline
+     - 58.4 ps
+   * - clock tree cells
+     - 1,267
+     - clock-baseline
+     - 1,149

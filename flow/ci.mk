@@ -57,11 +57,7 @@ test-flow-top:
 		--early $(CI_TOP)/1_2_yosys_early.v --out build/signoff/ci_top_early
 
 # pictures for the documents, from the flows' own images
-.PHONY: doc-images doc-images-shallow
-# the routed top of the release 1.1 distribution, not yet released
-doc-images-shallow:
-	convert build/top/images/shallow/layout.png -resize 700x -strip -colors 128 doc/images/top_shallow.png
-	convert build/top/images/shallow/clock.png -resize 700x -strip -colors 64 doc/images/top_shallow_clock.png
+.PHONY: doc-images
 TOP_PICTURE_VARIANT ?= shallow
 doc-images:
 	convert $(PARTITION_REPORTS)/final_all.webp.png -resize 400x -strip -colors 128 doc/images/partition.png

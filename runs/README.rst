@@ -245,10 +245,10 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - n/a
    * - `top-shallow <top-shallow.rst>`_ (shallow, sixth run)
      - top
-     - GDS, not yet signed off; gates beside their buffers, region feeds, test-trunk repeaters; clock report on the final layout passes with three pending rows open: the top's clock pins 58.4 ps, port paths 15.7/11.7 ps, capture means met, skew 43.4 ps in group 0 and 35.8 to 38.4 ps in groups 1 to 3, partition pins 288.6 ps
-     - +11.0 (after the ECO stage, both corners)
-     - n/a
-     - -1.0 (after the ECO stage, both corners)
+     - GDS and SIGNOFF PASS (30 checks, DRC and LVS clean) once the GDS was merged again with the partition's LEF found; gates beside their buffers, region feeds, test-trunk repeaters; clock report on the final layout passes with three pending rows open: the top's clock pins 58.4 ps, port paths 15.7/11.7 ps, capture means met, skew 43.4 ps in group 0 and 35.8 to 38.4 ps in groups 1 to 3, partition pins 288.6 ps; every own check passes
+     - +14.3 (sign-off, func, SS)
      - 0
-     - 0 in the router
+     - +3.0 (sign-off, func, FF)
+     - 0
+     - 0
      - 34,765 top cells, 5,182 of them hold cells

@@ -289,6 +289,6 @@ ir_budget, well_taps, pilot_check, bist_netlist at both levels).
   in their own partition alone.
 * well_taps: 3,590 n-wells, 0 untapped.
 
-The layout pictures doc/images/top.png and top_clock.png are of this
+The layout pictures doc/images/top.png and top_clock.png showed this
 layout (``make top-image FLOW_VARIANT=closure TOP_IMAGE_STAGE=6_final``,
-then ``make doc-images``).
+then ``make doc-images``) until release 1.1, whose top they now show.

@@ -325,6 +325,27 @@ if {[dict exists $ports core_clk]} {
     puts $details "portpath $entry"
   }
 }
+# stronger drivers on the clock ports
+# Only these lines see them, since every figure above is written first.
+foreach cell $::env(CLOCK_PORT_DRIVERS) {
+  dict for {name entry} $ports {
+    set_driving_cell -lib_cell $cell -pin Y [get_ports $name]
+  }
+  sta::find_timing -full_update
+  dict for {name entry} $ports {
+    lassign $entry port clock
+    set start [arrival $port $clock]
+    foreach load [wire_loads $port] {
+      set end [arrival $load $clock]
+      set delay [expr {$start eq "" || $end eq "" ? "" : $end - $start}]
+      set output [get_pins -quiet -of_objects [$load instance] -filter "direction == output"]
+      set after [expr {[llength $output] == 1 ? [arrival $output $clock] : ""}]
+      puts $details "driver $cell $name $clock [slew $port] [slew $load] [picoseconds $start] [picoseconds $delay]\
+        [picoseconds $after] [sta::get_full_name $load]"
+    }
+  }
+}
+
 puts $details end
 close $details
 puts "figure clock_pins [dict size $seen]"
