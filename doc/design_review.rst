@@ -390,7 +390,10 @@ from the review of the release 1.1 plan for the top's clock distribution.
        (open; third run: 80.1 ps). Fifth run, with every gate behind a
        ``BUFx24`` of its own: 39.9 ps in func and 43.6 ps in the test
        modes on the detailed-routed database, before an ECO stage that
-       failed (see T5).
+       failed (see T5). Sixth run, final layout: groups 1 to 3 at 35.8,
+       36.9 and 38.4 ps in func; group 0 at 43.4 ps, from the output
+       aligner's stream 0 to partition 0's own registers, and group 1 at
+       40.6 ps in the test modes (open, signoff/pending).
    * - D2
      - ``core_clk`` reaches the partition clock pins 330.6 ps after the port
        at SS (top-clocked) against 250 ps, and this was not measured on the
@@ -406,7 +409,10 @@ from the review of the release 1.1 plan for the top's clock distribution.
        and each stage's delay at SS. Run top-shallow, third run: 271.2 ps
        at SS, fourth run 273.9 ps (open); the port net keeps 46 ps, since
        the kit's extraction rules read a 0.16 um climb at the minimum
-       width, and one partition chain stage remains.
+       width, and one partition chain stage remains. Sixth run: 288.6 ps
+       (open, signoff/pending), two partition chain stages set by group
+       3's aligner branches; a ``BUFx16f`` or stronger chip driver on the
+       pin would give about 261 ps (clock report, driver table).
    * - D3
      - Transitions inside the top's clock trees are judged by nothing: about
        18,200 clock-network pins were listed as not judged, up to 147.7 ps
@@ -424,6 +430,8 @@ from the review of the release 1.1 plan for the top's clock distribution.
        scan_mode slew no longer enters the arrivals that set them, and the
        four groups' partition chains stay equal.
      - Clock report, port-path registers and capture means at SS and FF.
+       Run top-shallow, sixth run: port paths 15.7 and 11.7 ps, capture
+       means 8.9 and 4.4 ps apart (met).
    * - D5
      - About 5,200 hold and delay cells stand in the top's netlist, a
        seventh of its cells, and the repair's 10 ps margin over the 10 ps
@@ -445,13 +453,18 @@ from the review of the release 1.1 plan for the top's clock distribution.
      - medium
      - The make targets default to the released variants, and the
        integration notes give every figure from the released layout.
-     - ``make handoff`` from a clean checkout.
+     - ``make handoff`` from a clean checkout: run make-signoff, fourth
+       run (release 1.1), with no variables, writes the partition's
+       ``clocked`` and the top's ``shallow`` package, and the integration
+       notes take their figures from that layout.
    * - D7
      - Release 1.0's margins were func hold +0.7 ps at FF and setup
        +12.5 ps at SS at the top, reported for one mode and corner each.
      - low
      - Margins are reported for every mode and corner.
-     - Whole sign-off run of the released top.
+     - Whole sign-off run of the released top, every mode at SS, TT and
+       FF (run top-shallow, sixth run): func setup +14.3 ps at SS, hold
+       +3.0 ps at FF, test modes' hold +3.5 and +3.0 ps at FF.
    * - T1
      - A buffer at each clock pin cannot be placed, since the middle channel
        has no rows, the core starts 5 um above the die edge and the port
@@ -509,4 +522,6 @@ from the review of the release 1.1 plan for the top's clock distribution.
        (98.7 ps at TT), and the stage's resize of six of those gates
        moved the aligned word 150 ps against the banks at SS (hold
        -46 ps; the stage stopped). The sixth run moves each such gate
-       beside its buffer before the balance (not yet signed off).
+       beside its buffer before the balance: every pin of the top's trees
+       at or under 58.4 ps at TT on its final layout, whose whole sign-off
+       run gives SIGNOFF PASS.

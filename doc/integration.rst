@@ -28,10 +28,16 @@ hold +3.0 ps at FF), no pin is over the slew limit, and routing, DRC and
 LVS are clean. Every own check passes on it, the clock report with three
 of the specification's clock targets open (Known weaknesses). The
 partition is unchanged and gives SIGNOFF PASS with 29 checks (run
-partition-clocked).
+partition-clocked). Release 1.1 is the design and flow of commit a99b986:
+``make signoff`` from a clean checkout of it rebuilt this layout byte for
+byte in its DEF and netlist, gave SIGNOFF PASS at both levels with every
+own check passing, and ``signoff run --release`` of each level passed
+(run make-signoff, fourth run; FRESHET-CE releases, section Release 1.1).
+The hand-off that ``make handoff`` wrote on that build is the one
+described here.
 
-Release 1.0 is the design and flow of commit 737cc9d (FRESHET-CE release
-1.0), with the top in flow variant ``clocked``. Release 1.1 keeps its RTL,
+Release 1.0 is the design and flow of commit 737cc9d (FRESHET-CE
+releases, section Release 1.0), with the top in flow variant ``clocked``. Release 1.1 keeps its RTL,
 its partition and the partition's views, the constraints, the floorplan
 and the pins, and changes only the top's clock distribution.
 ``make top FLOW_VARIANT=clocked`` still builds release 1.0's top.
@@ -55,10 +61,10 @@ top (``RELEASE_PARTITION_VARIANT`` and ``RELEASE_TOP_VARIANT`` in the
 Makefile), so ``make handoff`` without variables writes them under
 ``build/handoff/partition/clocked`` and ``build/handoff/top/shallow``, each
 folder with a ``SHA256SUMS`` file. ``make handoff-views`` copies the
-partition's LEF and Liberty into ``views/``, where they are committed. The
-partition's LEF and Liberty files that ``make handoff-abstract`` wrote from
-its final database were compared for these notes with ``views/`` and are
-equal byte for byte. The top's folder was not read for these notes.
+partition's LEF and Liberty into ``views/``, where they are committed. On
+the release build both folders' ``SHA256SUMS`` check, and the partition's
+LEF and three Liberty files equal ``views/`` byte for byte (run
+make-signoff, fourth run).
 
 .. list-table::
    :header-rows: 1

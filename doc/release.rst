@@ -1,5 +1,140 @@
-FRESHET-CE release 1.0
-======================
+FRESHET-CE releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 is the design and flow of commit a99b986. It keeps release
+1.0's RTL, partition, partition views, constraints, floorplan and pins,
+and redesigns the top's clock distribution in the top flow variant
+``shallow`` (FRESHET-CE specification, section Clock distribution). The
+partition stays the flow variant ``clocked``. One ``make signoff`` from a
+fresh clone of that commit, with build/ empty, rebuilt both levels from
+the RTL, gave SIGNOFF PASS at both levels, and every own check passed on
+the layouts that it built, in 4 h 40 min (run make-signoff, fourth run).
+On that build, ``signoff run --release`` gave SIGNOFF PASS for each level
+with 29 checks passed, ``lock`` being not applicable in a clone outside
+the project's tree. Commits after
+a99b986 change records, documents and pictures, and add a printed table of
+clock-port drivers to the clock report, which judges nothing new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - limit
+   * - top setup, func, SS
+     - +12.5 ps
+     - +14.3 ps
+     - 0 ps
+   * - top hold, func, FF
+     - +0.7 ps
+     - +3.0 ps
+     - 0 ps
+   * - top hold, shift and capture, FF
+     - +2.2 ps
+     - +3.5 and +3.0 ps
+     - 0 ps
+   * - top power on the workload, TT
+     - 259.89 mW
+     - 260.07 mW
+     - no limit
+   * - top wire
+     - 526,349 um
+     - 524,130 um
+     - no limit
+   * - core_clk at the partition clock pins, SS
+     - 339.1 ps
+     - 288.6 ps
+     - 250 ps
+   * - registers on port paths from the mean, SS and FF
+     - 48.0 and 29.6 ps
+     - 15.7 and 11.7 ps
+     - 20 ps
+   * - skew inside a group, worst group, TT
+     - 107.8 ps
+     - 43.4 ps
+     - 40 ps
+   * - capture group means apart, SS and FF
+     - 24.7 and 15.5 ps
+     - 8.9 and 4.4 ps
+     - 20 ps
+   * - slew at the top's own clock pins, TT
+     - 58.6 ps, most network pins not judged
+     - 58.4 ps, every pin judged
+     - 60 ps
+   * - hold and delay cells at the top
+     - 5,689
+     - 5,182
+     - no limit
+
+Release 1.0's clock figures are those of run clock-baseline (its layout
+rebuilt and measured with the present clock report), its timing, power
+and wire those of run top-closure. Release 1.1's figures are those of the
+release build, which equal run top-shallow's sixth run.
+
+Views, release 1.1
+~~~~~~~~~~~~~~~~~~
+
+The partition's views are release 1.0's (views/, committed), and sign-off's
+``rebuilt`` check holds the release build's to them. ``make handoff``
+without variables writes the package of the released variants under
+build/handoff/partition/clocked and build/handoff/top/shallow, with the
+files listed for release 1.0 below. Netlists, GDS and SPEF are built, never
+committed.
+
+Runs behind the figures, release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - what it gives
+   * - ``make signoff``, fourth run (runs/make-signoff)
+     - the release build: partition and top SIGNOFF PASS, the own checks,
+       ``make handoff`` and the recorded figures in runs/signoff.csv
+   * - ``signoff run --release`` of each level on that build (runs/make-signoff)
+     - SIGNOFF PASS, 29 checks each, ``record`` passing
+   * - top-shallow, sixth run (runs/top-shallow)
+     - the layout that the release build rebuilds byte for byte (DEF and
+       netlist), its whole sign-off run (SIGNOFF PASS, 30 checks), clock
+       report, hold census and own checks
+   * - clock-baseline (runs/clock-baseline)
+     - release 1.0's clock figures and hold census, measured the same way
+   * - the IR drop report and scan chain map (doc/ir_drop.rst,
+       doc/scan_map.rst)
+     - generated from the sixth layout of top-shallow
+       (``TOP_VARIANT=shallow``), which the release build reproduces
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* Three of the specification's clock targets stand open in
+  signoff/pending after three or more attempts each: core_clk at the
+  partition clock pins (288.6 ps at SS against 250 ps), skew inside
+  group 0 (43.4 ps at TT in func) and group 1 in the test modes
+  (40.6 ps) against 40 ps, and four leaf-buffer inputs of the partition's
+  own tree at 64.2 ps at TT against 60 ps (the partition is kept as
+  released). The README gives their causes and attempts. The release is
+  not signed off against these three targets.
+* Small margins: func hold +3.0 ps at FF and setup +14.3 ps at SS at the
+  top.
+* Listed miss: the bench run ``slot_start_write`` fails (design review P8).
+  Known weaknesses P7 to P9 stand (design review).
+* The SRAMs' SS and FF timing is their typical view derated, and the IR
+  figures that include SRAM current are estimates (FRESHET-CE integration
+  notes, SRAM models).
+* Sign-off's own notes: the DRC deck ran on 404 of the top's 2,016
+  windows; LVS traces metal and vias to the cells' pins, since the kit has
+  no LVS deck; power leaves out glitches.
+
+Release 1.0
+-----------
 
 Release 1.0 is the design and flow of commit 737cc9d. One ``make signoff``
 from a fresh clone of that commit, with build/ empty, rebuilt both levels
@@ -9,8 +144,8 @@ on the layouts that it built (run make-signoff, third run). On that build,
 passed for the partition and 30 for the top. Commits after 737cc9d change
 records and documents only.
 
-Views
------
+Views, release 1.0
+~~~~~~~~~~~~~~~~~~
 
 The views are built by make from the final databases. Section Views of
 the FRESHET-CE integration notes gives each file's contents and use.
@@ -43,8 +178,8 @@ partition's LEF and three Liberty files are the committed views/ byte for
 byte. Sign-off's ``rebuilt`` check of the partition passed in both of its
 runs (4 of 4). Netlists, GDS and SPEF are built, never committed.
 
-Runs behind the figures
------------------------
+Runs behind the figures, release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +215,8 @@ Runs behind the figures
      - bench 12 of 12 on the RTL, with ``slot_length``; mutants 26 of 30 and
        18 of 20 at the top, 28 of 30 and 18 of 20 in the partition
 
-Open at release
----------------
+Open at release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 * Clock targets of the specification that the release layout misses (the
   sign-off limits on clocks pass): skew inside group 3 of 107.2 ps at TT

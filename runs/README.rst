@@ -252,3 +252,12 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 0
      - 0
      - 34,765 top cells, 5,182 of them hold cells
+   * - `make-signoff <make-signoff.rst>`_ (fourth, release 1.1)
+     - both
+     - ``make signoff`` from a clean checkout of a99b986, end to end in 4 h 40 min: SIGNOFF PASS at both levels, every own check passing (clock report with three pending rows open); ``--release`` of each level PASS; ``make handoff``
+     - +14.3 (top, SS); +61.8 (partition)
+     - 0
+     - +3.0 (top func, FF), +3.5 and +3.0 (top test modes, FF)
+     - 0
+     - 0
+     - as partition-clocked and top-shallow's sixth run

@@ -101,3 +101,69 @@ Beside the run, on the same build:
 * ``make handoff PARTITION_VARIANT=clocked TOP_VARIANT=clocked``: every
   view of both levels with its ``SHA256SUMS`` (16 min); the partition's
   LEF and three Liberty files equal the committed views/ byte for byte.
+
+Fourth run, commit a99b986 (release 1.1)
+----------------------------------------
+
+``make signoff`` from a fresh clone of commit a99b986 with build/ empty
+(``/var/cache/freshet/ms_a99b986``), on 15 cores with the flows on 8
+threads. From this commit the target runs the partition's sign-off beside
+the top's flow (``-j 6``) and the own checks that read only the layouts
+beside the top's sign-off. The whole sign-off run of the sixth layout of
+run top-shallow shared the machine for the first hour, and the release
+runs and ``make handoff`` below for the last one and a half.
+
+=====================  ==============================================================
+step                   outcome
+=====================  ==============================================================
+start                  18:31:58 UTC
+partition flow         synthesis to GDS and its three timing views, 36 min (19:08)
+partition sign-off     SIGNOFF PASS, 28 passed, beside the top's flow (to
+                       19:32); ``rebuilt`` 4 of 4; the figures written to
+                       runs/signoff.csv equal the committed ones
+top flow               ``make top``, 2 h 30 min: synthesis to global route 25 min;
+                       detailed route 0 violations in 56 min (20:31); the routed
+                       ECO stage (1 clock buffer resized, 23 cells resized for
+                       setup and slew, 71 delay cells on 67 pins, every signal
+                       net routed again, 0 violations, 63 min); finish and GDS
+                       (21:40)
+top sign-off           SIGNOFF PASS, 28 passed (22:40); setup +14.3 ps at SS,
+                       hold +3.0 ps at FF, 260.07 mW, 524,130 um of wire
+own checks             every one passes (23:12): vt_share, scan_check and
+                       scan_shift at both levels, four_state, well_taps,
+                       pilot_check, bist_netlist at both levels, flat_timing
+                       (func setup +14.3 ps at SS, hold +3.1 ps at FF),
+                       clock_report (three pending rows open), ir_budget
+end, exit              23:12:27 UTC, 16,829 s (4 h 40 min); exit 0 (``make signoff:
+                       partition 0, top 0, own checks 0``)
+=====================  ==============================================================
+
+Both sign-off runs show ``lock`` as not applicable, since the clone lies
+outside the project's tree and finds no lock to compare; the lock check
+passes in the project's own tree (run top-shallow). The top's final DEF
+and netlist are byte for byte those of run top-shallow's sixth layout,
+its SPEF equals that layout's but for the date line, and its GDS has the
+same records but for the library and structure dates. The top's sign-off
+report equals the sixth layout's whole run (build/signoff/top6_whole) in
+134 of its 135 figures, the simulator's run time being the other, and the
+clock report gives the same figures on both. The flow of commit a99b986
+therefore rebuilds release 1.1's layout from a clean checkout.
+
+Beside the run, on the same build:
+
+* ``signoff run signoff/freshet_partition.toml -D variant=clocked
+  --release -j 6`` (build/signoff/partition_release, 19:33 to 19:54):
+  **SIGNOFF PASS, freshet_partition: 29 passed**, ``record`` 18 of 18
+  and ``rebuilt`` 4 of 4.
+* ``signoff run signoff/freshet_top.toml --release -j 6``
+  (build/signoff/top_release, 21:45 to 22:56), started on the GDS while
+  the run's own sign-off of the top went on: **SIGNOFF PASS, freshet_top:
+  29 passed**, ``record`` 19 of 19.
+* ``make handoff`` without variables (22:46 to 22:54, 459 s): the
+  partition's package in build/handoff/partition/clocked and the top's in
+  build/handoff/top/shallow, each with its ``SHA256SUMS``, which check;
+  the partition's LEF and three Liberty files equal the committed views/
+  byte for byte.
+
+The run took 56 minutes less than the third run's 5 h 36 min, from the
+two overlaps and a shorter detailed route and ECO stage.
