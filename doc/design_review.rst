@@ -444,8 +444,9 @@ from the review of the release 1.1 plan for the top's clock distribution.
        5,903 and 5,182 cells on the final databases (run top-shallow,
        third, fourth and sixth runs). The
        margin study (``hold_margin``) finds 12 of 8,491 endpoints more
-       than 10 ps worse at sign-off than on the global route's estimate,
-       so the 10 ps margin stays.
+       than 10 ps worse at sign-off than on the global route's estimate on
+       the third run's layout, and 187 of 9,110 on the sixth run's, the
+       layout of release 1.1, so the 10 ps margin stays.
    * - D6
      - The hand-off described other layouts than the one it handed off,
        and ``FLOW_VARIANT`` defaulted to ``base``, so a new user's ``make
