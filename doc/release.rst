@@ -104,6 +104,11 @@ Runs behind the figures, release 1.1
      - the layout that the release build rebuilds byte for byte (DEF and
        netlist), its whole sign-off run (SIGNOFF PASS, 30 checks), clock
        report, hold census and own checks
+   * - top-shallow, section Release 1.0 against release 1.1
+     - both releases' tops measured the same way on sign-off's netlists
+       and parasitics: clock arrival, skew and capture means by group,
+       slew per corner, setup and hold per mode and corner, hold cells by
+       class, cells, power and wire
    * - clock-baseline (runs/clock-baseline)
      - release 1.0's clock figures and hold census, measured the same way
    * - the IR drop report and scan chain map (doc/ir_drop.rst,

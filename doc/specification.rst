@@ -556,7 +556,17 @@ the capture means (8.6 and 4.5 ps) and the transition target on the
 top's trees (56.4 ps) are met, and skew is 43.6, 35.9, 37.7 and 39.3 ps
 in groups 0 to 3 in func (43.6, 40.7, 37.7, 39.3 ps in the test modes);
 the partition pins read 289.1 ps, with two partition chain stages. The
-causes are in that record.
+causes are in that record. On that run's final layout, the layout of
+release 1.1 (clock report on sign-off's netlist and parasitics of the
+release build, run make-signoff, fourth run), the partition pins read
+288.6 ps at SS, skew 43.4, 35.8, 36.9 and 38.4 ps in groups 0 to 3 in func
+(43.3, 40.6, 36.9 and 38.3 ps in the test modes), the port paths 15.7 and
+11.7 ps, the capture means 8.9 and 4.4 ps apart, and the top's trees at
+most 58.4 ps of slew at TT. The mean register arrival is 483.6 ps at SS
+and 307.7 to 312.8 ps at FF by group, against the 450 and 300 ps that the
+windows above are planned for: setup at SS loses about 3 ps more than
+planned, and the hold need grows by about 1 ps, which the port budgets'
+margins cover (sign-off: func setup +14.3 ps at SS, hold +3.0 ps at FF).
 
 Release 1.0 (flow variant ``clocked``) placed the trunks at the spine's
 middle with a repeater every 60 um, fed the partitions through two
