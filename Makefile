@@ -71,3 +71,5 @@ partition-abstract:
 -include flow/signoff.mk
 -include flow/bist.mk
 -include flow/handoff.mk
+-include flow/eco.mk
+-include flow/eco_checks.mk

@@ -223,9 +223,10 @@ In the cases below, w is the core_clk cycle in which the crossing performs
 a register write (the register holds the new value from the next cycle),
 and x is the cycle in which a slot's first beat leaves the top's input
 buffer. With the buffer empty, x is two cycles after the beat moves at the
-port. The windows were read from the RTL and confirmed by a directed RTL
-simulation that swept writes of ``DMRS`` and ``SLOT`` across slot starts.
-No bench run covers them.
+port. The per-slot rows are those of release 1.2 (specification,
+Configuration). The slot-start check runs them on the RTL at every lead
+from 26 cycles before to 4 cycles after the first beat is taken, and on
+the ECO's netlist at the leads around each boundary.
 
 .. list-table::
    :header-rows: 1
@@ -255,22 +256,22 @@ No bench run covers them.
      - Stored. ``fft_tready`` stays low until the run ends and then rises.
    * - START with ENABLE = 0 while a slot is still in the partitions
      - Not guarded. The run takes every SRAM at once, so that slot's fits are lost and estimates still leaving read BIST data and are wrong. Later slots are correct once the tables are written again. Start BIST after a core reset or after the last estimate has left ``eq_*``.
-   * - write of ``DMRS``, ``CRS_CELL`` or ``CRS_TONES`` near a slot start
-     - w <= x - 4: that slot uses the new value. w >= x - 1: the next slot does. w = x - 3 or x - 2: the partitions use the new l_A, l_B, CRS mask and ``CRS_TONES`` and the generators the old, so that slot's estimates are wrong (design review, row P8). N_ID, n_SCID and N_cell follow the generators' rule.
-   * - write of ``FIT`` near a slot start
-     - w <= x - 2: that slot uses the new value, otherwise the next slot does.
+   * - write of ``DMRS``, ``CRS_CELL``, ``CRS_TONES`` or ``FIT`` near a slot start
+     - w <= x - 2: that slot uses the new value in the generators and in every partition. w >= x - 1: the next slot does. The input buffer pops nothing in w + 2 and w + 3, so x is never one of them, and ``fft_tready`` is low in those cycles as for ``re_hold``.
    * - write of ``SLOT`` near a slot start
-     - w <= x - 4: that slot gets the written number. w >= x + 1: the next slot gets it. x - 3 <= w <= x: that slot keeps the old count and the next slot gets the written number plus one, so the written number is skipped.
+     - w <= x - 2: that slot gets the written number. w >= x - 1: the next slot gets it, and the count goes on from it. The stop in w + 2 and w + 3 applies too.
+   * - slot start after a slot of four beats or fewer
+     - A slot start stops the input buffer's pops in x + 1 to x + 4 (``fft_tready`` follows), so the next slot's first beat leaves in x + 5 or later and its generators take the counted slot number.
+   * - per-slot write while a table write is in flight
+     - The register file takes it after the table write's transfer is done, and its word goes on the broadcast in w + 1, so the rows above hold unchanged.
+   * - core reset during a waiting or pending per-slot write
+     - The transfer ends with ERROR, and the register, the stop and the held ``SLOT`` flag return to their reset values with the other core_clk registers.
 
-Software can't place w against x, so it writes the per-slot registers while
-the stream is stopped, or well inside a slot. The bench writes them once
-1,000 beats of a slot have gone in.
-
-.. note::
-
-   The specification says that a per-slot register takes effect at the next
-   slot start in every unit and that a ``SLOT`` write sets the number of the
-   next slot. The RTL holds to both only outside the windows above.
+Software still can't place w against x, so a write near a slot start lands
+on one of the two sides of the boundary, and the slot and the next one are
+each processed with one configuration. Each per-slot write takes two cycles
+of input from the stream, and each slot start four. Release 1.1's windows, in which a slot could take
+part of a write, are kept in the slot-start configuration ECO document.
 
 Partition ports
 ---------------

@@ -254,6 +254,55 @@ file. ``DMRS``, ``CRS_CELL``, ``CRS_TONES``, ``SLOT`` and ``FIT`` take effect
 at the next slot start, in the top's generators and in every partition, so a
 slot is processed with one configuration. ``CONTROL`` takes effect at once.
 
+Release 1.2 holds this rule at every distance between a write and a slot
+start (release 1.1 held it only outside a few cycles around the slot start;
+the slot-start configuration ECO document gives release 1.1's rule as
+history). Times are core_clk cycles. w is the cycle in which the register
+file performs the write (the register holds the new value from w + 1), and
+x is the cycle in which a slot's first beat leaves the top's input buffer
+(its pop at the ingress head).
+
+* The generators take ``DMRS``, ``CRS_CELL``, ``CRS_TONES`` and ``SLOT``
+  through three registers, so the slot popped in x uses their values of
+  cycle x - 3: a write in w <= x - 4 reaches them.
+* A write of ``DMRS``, ``CRS_CELL``, ``CRS_TONES`` or ``FIT`` puts one word
+  on the configuration broadcast in w + 1. It passes two spine stages and
+  the partition's input register and is in every partition's pending copy
+  from w + 5. Each partition takes its pending copy when the slot's first
+  beat enters its ingest, in x + 3, so a write in w <= x - 2 reaches them.
+  A table write never delays the word: the register file takes a per-slot
+  write only between table writes, and each write sends its one word at
+  once.
+* The two take points differ for a write in w = x - 3 or x - 2. Every
+  per-slot write therefore stops the input buffer's pops in cycles w + 2
+  and w + 3, as a partition's ``re_hold`` does (``fft_tready`` follows it),
+  so no slot's first beat leaves in those cycles. A slot whose first beat
+  leaves in x >= w + 4 takes the write in the generators and in every
+  partition; a slot whose first beat leaves in x <= w + 1 takes it in
+  neither, and the next slot does.
+* ``SLOT`` sets the number of the next slot. The number counts up in x + 1
+  for the slot popped in x. A ``SLOT`` write in w = x - 1 or x, after the
+  generators took the number for that slot, is kept for the next slot
+  instead of being counted past, and a write in w = x + 1 wins over the
+  count as before. No written number is lost or skipped.
+* The count of the slot popped in x is in the register from x + 2, and the
+  next slot's generators take the number three cycles before its pop. A
+  slot start therefore stops the input buffer's pops in x + 1 to x + 4,
+  so the next slot's first beat leaves in x + 5 or later and gets the next
+  number even after a slot of four beats or fewer (release 1.1 gave such
+  a slot the number of the slot before it).
+
+The boundary is therefore one cycle for every per-slot register: a write in
+w <= x - 2 gives the slot popped in x the new value, and a write in
+w >= x - 1 gives it to the next slot. It holds however long a slot's first
+beat waits in the input buffer (gaps in ``fft_tvalid``, ``re_hold``,
+``eq_tready`` low), since a waiting beat moves x but not w, and for slots of
+any length, since each pop is judged alone. The fix adds no wait to an
+AHB-Lite transfer. Each per-slot write costs the stream two cycles of
+input and each slot start four, about 0.01% of a slot. A core reset clears
+both stops and the held ``SLOT`` flag with the other core_clk registers,
+as the reset table states.
+
 A table write is broadcast to all partitions. Each holds it until its bank
 has a cycle without a read, and the AHB-Lite transfer completes only when
 every partition has written the word. Reads win over a waiting write, so an

@@ -2,6 +2,10 @@
 PARTITION_VARIANT ?= $(PARTITION_FLOW_VARIANT)
 TOP_VARIANT ?= $(TOP_FLOW_VARIANT)
 CHECK_VARIANTS = --partition-variant $(PARTITION_VARIANT) --top-variant $(TOP_VARIANT)
+# the checks that read the top's sign-off run, which for the ECO is its own
+SIGNOFF_TOP_DIR ?=
+SIGNOFF_TOP_OPTION = $(if $(SIGNOFF_TOP_DIR),--signoff-top $(SIGNOFF_TOP_DIR))
+CLOCK_REPORT_OPTIONS ?=
 
 .PHONY: checks hold-census hold-margin check-vt-share check-scan check-scan-shift-partition check-scan-shift-top check-four-state \
 	check-flat-timing check-clock-report check-ir-budget check-selftest check-well-taps check-pilots
@@ -25,13 +29,13 @@ check-four-state:
 	scripts/four_state $(CHECK_VARIANTS)
 
 check-flat-timing:
-	scripts/flat_timing $(CHECK_VARIANTS)
+	scripts/flat_timing $(CHECK_VARIANTS) $(SIGNOFF_TOP_OPTION)
 
 check-clock-report:
-	scripts/clock_report $(CHECK_VARIANTS)
+	scripts/clock_report $(CHECK_VARIANTS) $(SIGNOFF_TOP_OPTION) $(CLOCK_REPORT_OPTIONS)
 
 check-ir-budget:
-	scripts/ir_budget $(CHECK_VARIANTS)
+	scripts/ir_budget $(CHECK_VARIANTS) $(SIGNOFF_TOP_OPTION)
 
 # each own check once on a bad input, which it must fail
 check-selftest:

@@ -1,6 +1,7 @@
 import argparse
 import cmath
 import math
+import multiprocessing
 import pathlib
 import random
 import sys
@@ -45,6 +46,9 @@ file                     contents
                          4 marks a beat that is not compared
 ``slot_signatures.hex``  for each slot, the signature of its output under the old value
                          (bits 127 to 64) and under the new value (bits 63 to 0)
+``signature_table.hex``  one configuration and slot number a line, the configuration in
+                         bits 79 to 72, the slot number in bits 71 to 64 and the signature
+                         of the slot's output in bits 63 to 0
 ``signatures.hex``       expected BIST signature of partitions 0 to 7 with good memories
 =======================  ================================================================
 
@@ -82,6 +86,13 @@ slot_start_write      DMRS of N_ID 0x0123 in symbols 2 and 11 and one slot (slot
                       back, which the bench makes close to the starts of slots 1 to 6.
                       The output of each slot is given as a 64-bit FNV-1a signature
                       over the four 64-bit words of every beat, low word first.
+slot_start_sweep      the writes of the slot-start sweep, which plays the slot of
+                      slot_start_write: DMRS of N_ID 0x0123 in symbols 2 and 11, CRS
+                      of cell 301, taps of classes 0 and 2 and slot number 6, then
+                      one new value of DMRS, CRS_CELL, CRS_TONES and FIT and the slot
+                      numbers 7 and 19. Its signatures cover that configuration at
+                      every slot number, each new value at slot numbers 5 and 6
+                      and the reset values at slot numbers 0 and 1.
 bist                  signatures only
 ====================  ====================================================================
 
@@ -514,6 +525,86 @@ def make_slot_start_write(folder, trials=SLOT_START_TRIALS):
     return block.coverage, statistics
 
 
+# per-slot registers written close to a slot start, one at a time, on the slot of
+# slot_start_write
+SWEEP_NUMBER = 6
+SWEEP_CONFIGURATION = [
+    (model.DMRS, SLOT_START_DMRS[0]),
+    (model.CRS_CELL, (0x0891 << 16) | 301),
+    (model.CRS_TONES, (1235 << 16) | (36 << 4) | 0),
+    (model.FIT, (0 << 16) | 256),
+    (model.SLOT, SWEEP_NUMBER),
+]
+SWEEP_LATER = [
+    (model.DMRS, (0x0456 << 16) | (1 << 8) | (12 << 4) | 3),
+    (model.CRS_CELL, (0x0805 << 16) | 77),
+    (model.CRS_TONES, (1200 << 16) | (40 << 4) | 2),
+    (model.FIT, (2 << 16) | 1792),
+    (model.SLOT, 7),
+    (model.SLOT, 19),
+]
+SWEEP_OLD = 0
+SWEEP_RESET = 5
+SWEEP_JOBS = 4
+
+sweep_input = None
+
+
+def sweep_signature(job):
+    registers, slot_number = job
+    beats, table = sweep_input
+    block = model.Freshet()
+    block.table = list(table)
+    return model.slot_signature(block.run_slot(beats, slot_number, model.Setup(registers)))
+
+
+def make_slot_start_sweep(folder):
+    global sweep_input
+    case = Case("slot_start_sweep", seed=5005, configuration=SWEEP_CONFIGURATION, tap_classes=[0, 2],
+                doppler_hz=80.0, snr_db=27.0, level=540.0, required=[], slots=1)
+
+    # the random draws of slot_start_write, so that its fft.hex is this case's input
+    rng = random.Random(case.seed)
+    priors = draw_priors(rng)
+    block = model.Freshet()
+    for address, data in case.configuration:
+        block.write(address, data)
+    leading, _ = register_writes(case, table_words(case, [model.Setup(block.registers)], priors))
+    for address, data in leading:
+        block.write(address, data)
+    carriers = make_carriers(rng, case)
+    statistics = {"samples": 0, "clipped": 0}
+    played = dict(model.RESET_VALUES)
+    played[model.DMRS] = SLOT_START_DMRS[0]
+    beats = slot_beats(slot_samples(rng, case, model.Setup(played), 0, 0, carriers, statistics))
+
+    # configuration 0 at every slot number, each new value at the sweep's number, reset values
+    jobs = []
+    for number in range(model.SLOTS_PER_FRAME):
+        jobs.append((SWEEP_OLD, number, dict(block.registers)))
+    for index, (address, data) in enumerate(SWEEP_LATER[:4]):
+        registers = dict(block.registers)
+        registers[address] = data & model.REGISTER_MASKS[address]
+        for number in (SWEEP_NUMBER - 1, SWEEP_NUMBER):
+            jobs.append((index + 1, number, registers))
+    for number in range(2):
+        jobs.append((SWEEP_RESET, number, dict(model.RESET_VALUES)))
+
+    sweep_input = (beats, block.table)
+    with multiprocessing.get_context("fork").Pool(SWEEP_JOBS) as pool:
+        signatures = pool.map(sweep_signature, [(registers, number) for _, number, registers in jobs])
+    sweep_input = None
+
+    folder.mkdir(parents=True, exist_ok=True)
+    writes = leading + SWEEP_LATER
+    write_lines(folder / "lengths.hex", ["%08x" % len(beats), "%08x" % 0, "%08x" % len(writes), "%08x" % len(leading)])
+    write_lines(folder / "registers.hex", ["%04x%08x" % write for write in writes])
+    write_lines(folder / "signature_table.hex",
+                ["%02x%02x%016x" % (configuration, number, signature)
+                 for (configuration, number, _), signature in zip(jobs, signatures)])
+    return block.coverage, statistics
+
+
 def make_bist(folder):
     folder.mkdir(parents=True, exist_ok=True)
     signature = model.bist_signature()
@@ -532,7 +623,8 @@ def make_all(target, verbose):
             print("%s: %.1f s, %d of %d samples clipped, shifts %s, %d sat16, %d sat12" % (
                 case.name, time.monotonic() - started, statistics["clipped"],
                 statistics["samples"], shifts, coverage["sat16"], coverage["sat12"]))
-    for name, make in (("slot_length", make_slot_length), ("slot_start_write", make_slot_start_write)):
+    for name, make in (("slot_length", make_slot_length), ("slot_start_write", make_slot_start_write),
+                       ("slot_start_sweep", make_slot_start_sweep)):
         started = time.monotonic()
         coverage, statistics = make(target / name)
         if verbose:

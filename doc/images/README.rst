@@ -9,3 +9,8 @@ partition of run partition-clocked, ``top.png`` the final top of release
 alone, drawn by ``make top-image TOP_IMAGE_STAGE=6_final``
 (``TOP_PICTURE_VARIANT`` names another variant's images). The ``ir_*.png`` drop maps are written by ``make ir-report`` (IR drop
 report).
+
+``top_eco1.png`` is the final top of release 1.2 and ``eco1_edits.png`` the
+ECO's new registers and gates (highlighted) beside the slot number in the
+spine, both drawn by ``make eco-image`` and written here by ``make
+doc-images-eco``.
