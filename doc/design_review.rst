@@ -12,7 +12,8 @@ partition-signoff and checks-final) before closure, and rows C11 to C14
 from comparing the flow's estimates with sign-off on the layout of run
 top-guided. Rows D1 to D7 come from reading release 1.0's records,
 scripts and documents and one ``make signoff`` of it, and rows T1 to T5
-from the review of the release 1.1 plan for the top's clock distribution.
+from the review of the release 1.1 plan for the top's clock distribution. Rows E1 to E5 come from the review of the release 1.2 plan (the slot-start
+configuration ECO), and row E6 from its slot-start sweep.
 
 .. list-table::
    :header-rows: 1
@@ -222,12 +223,15 @@ from the review of the release 1.1 plan for the top's clock distribution.
        skid buffer and the partitions when the slot-start beat enters their
        ingest buffer. That slot's estimates are then wrong.
      - low
-     - Not fixed. Software writes the per-slot registers while the stream
-       is stopped or well inside a slot.
-     - Bench run ``slot_start_write``, which fails and is listed under
-       Known misses in the top-level testbench's document: of six slots
-       with a DMRS write 18 to 1 cycles ahead of their first beat, the one
-       written 8 cycles ahead is processed with neither value.
+     - Not fixed in release 1.1, where software writes the per-slot
+       registers while the stream is stopped or well inside a slot. Fixed
+       in release 1.2 by the slot-start configuration ECO (rows E1 to E6):
+       each per-slot write stops the input buffer in w + 2 and w + 3, so a
+       slot takes a write in the generators and the partitions alike.
+     - Bench run ``slot_start_write``, which fails on release 1.1 (of six
+       slots with a DMRS write 18 to 1 cycles ahead of their first beat,
+       the one written 8 cycles ahead is processed with neither value) and
+       passes on release 1.2's RTL and netlist, and the slot-start check.
    * - P9
      - ``est_hold`` is shared by the eight streams, so streams that drift 8
        or more estimates apart would fill one queue while another waits,
@@ -526,3 +530,68 @@ from the review of the release 1.1 plan for the top's clock distribution.
        beside its buffer before the balance: every pin of the top's trees
        at or under 58.4 ps at TT on its final layout, whose whole sign-off
        run gives SIGNOFF PASS.
+   * - E1
+     - A pending copy moved to the active copy at the pop of the slot-start
+       beat (x) acts like a register write in x - 2: the generators take a
+       configuration three cycles old at x and keep the old one, while the
+       last broadcast word reaches the partitions' pending copies by x + 3,
+       so the slot splits as in row P8. With the beat held three cycles or
+       more the same move gives one configuration, so the fault hides
+       under backpressure.
+     - high
+     - Both take points are stated in cycles from the pop (generators
+       w <= x - 4, partitions w <= x - 2), with no copy to move: every
+       per-slot write stops the input buffer in w + 2 and w + 3, so no
+       slot starts in the window where only the partitions see the write
+       (specification, Configuration).
+     - Slot-start check: the sweep on the patched RTL at every lead from
+       26 cycles before to 4 after the first beat is taken, with the
+       stream running, held back by ``fft_tvalid`` gaps and by
+       ``eq_tready``, behind a table write, after a short slot and across
+       a core reset; each slot judged against w and x.
+   * - E2
+     - ``slot_start_write`` can't join the ECO's bench list, which holds
+       twelve runs, the command's maximum, and the sweep is about 66 times
+       that run's 476 us.
+     - high
+     - The ECO keeps the twelve runs, and an own slot-start check runs
+       ``slot_start_write`` and the sweep on the patched RTL in full and on
+       the ECO netlist at the leads around each boundary, in ``make
+       signoff``.
+     - The slot-start check, which fails on release 1.1's RTL and netlist.
+   * - E3
+     - Routing only the touched nets has failed three times on this top
+       (839,402, 619,691 and 971,370 markers), so a goal on nets rerouted
+       from the planned change would fail.
+     - high
+     - The ECO clears every signal net and routes it again from its
+       guides, with the placement frozen; the nets rerouted are recorded
+       against the signal net count.
+     - The ECO's run record; ``frozen`` with placement kept.
+   * - E4
+     - CI running only lock, design and bench for the ECO would land its
+       new registers without coverage or mutants.
+     - medium
+     - CI runs the ECO configuration's lock, design, bench, coverage and
+       mutants, and release 1.1's lock, design and bench.
+     - CI on a clean clone with an empty HOME.
+   * - E5
+     - Repair by sizing start cells lets legalization move them, since it
+       locks only cells whose master is unchanged (1 cell moved after 13
+       resizes in the third ``make signoff``, 3 after 9 on top-guided).
+     - medium
+     - Start cells keep their masters and places and are all locked while
+       the new cells are placed; only the ECO's own cells are sized.
+     - ``frozen`` in the ECO's sign-off, with cells moved and resized at
+       zero as goals.
+   * - E6
+     - After a slot of four beats or fewer (row P6) the next slot's first
+       beat can leave the input buffer within four cycles of the previous
+       one. The generators take the slot number three cycles before a pop
+       and the count lands two cycles after one, so that slot gets the
+       number of the slot before it. Release 1.1 does the same.
+     - medium
+     - A slot start stops the input buffer's pops in x + 1 to x + 4, so
+       the next first beat leaves in x + 5 or later.
+     - Slot-start check, condition ``short``: 144 misses on the patch
+       without the stop, none with it.

@@ -26,7 +26,7 @@ SIGNOFF_CHECK_VARIANTS = PARTITION_VARIANT=$(SIGNOFF_VARIANT) TOP_VARIANT=$(SIGN
 # checks run on the ECO's layout, the top that release 1.2 hands off.
 signoff:
 	mkdir -p build; \
-	$(MAKE) check-slot-start SLOT_START_JOBS=4 > build/slot_start_rtl.log 2>&1 & sweep=$$!; \
+	$(MAKE) check-slot-start > build/slot_start_rtl.log 2>&1 & sweep=$$!; \
 	$(MAKE) signoff-partition-build; built=$$?; \
 	$(MAKE) signoff-partition-run SIGNOFF_JOBS=$(SIGNOFF_PARTITION_JOBS) & run=$$!; \
 	$(MAKE) FLOW_VARIANT=$(SIGNOFF_TOP_VARIANT) top; top=$$?; \
