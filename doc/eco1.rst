@@ -83,3 +83,113 @@ that its generators had missed. Its interface document gave these windows:
   the next slot gets it. x - 3 <= w <= x: that slot keeps the old count and
   the next slot gets the written number plus one, so the written number is
   skipped.
+* A slot that started within four cycles of the slot before it (after a
+  slot of four beats or fewer) took that slot's number.
+
+Patches
+-------
+
+``eco/rtl.patch`` changes ``core_registers`` (the stop, the ``SLOT``
+flag and their outputs), ``fft_ingress`` (the slot-start guard) and
+``freshet_top`` (the stop into the ingress hold). ``eco/tb.patch`` adds the
+slot-start sweep to a copy of the bench. ``make eco-sources`` copies
+``rtl/`` and ``tb/`` to ``build/eco`` and applies both, and every ECO
+target starts from there, so the frozen sources still build release 1.1.
+The ECO's design file, ``eco/design.json``, names the patched RTL and the
+locked bench, since sign-off's bench may not reach inside the design.
+
+Netlist edit
+------------
+
+``make eco-synth`` synthesizes the patched top with the top's own
+configuration (``flow/eco/config.mk`` includes it and changes only the
+sources), which gives the reference netlist for equivalence and the names
+of the new registers. ``make eco-route`` runs ``flow/eco/edit.tcl`` and
+``flow/eco/route.tcl`` on release 1.1's final top database. The edit finds
+every signal it needs by query (the register file's idle state bit, the
+request synchronizer, the request's index and write flops, the reset
+branches of groups 0 and 1, ``re_hold_any``, ``slot_start`` and the
+ingress head) and fails when a query finds none or more than one.
+
+============================================  ===============  =========================================
+cell                                          master           function
+============================================  ===============  =========================================
+``u_core_registers/stall_age[0]``, ``[1]``    ``SDFHx2``       the stop after a per-slot write
+``u_core_registers/slot_write_age[0]``,       ``SDFHx1``       a ``SLOT`` write one or two cycles ago
+``[1]``
+``u_fft_ingress/slot_gap[0]``, ``[1]``        ``SDFHx1``       the stop after a slot start
+``eco1_write``, ``eco1_index_*``              ``NOR3x1``,      register file write and index decode
+                                              ``INVx1``,
+                                              ``AND3x1``,
+                                              ``AND5x1``,
+                                              ``OR2x2``
+``eco1_stall_next``, ``eco1_slot_next``,      ``AND3x2``,      next state of the age registers, with
+``eco1_stall_age``, ``eco1_slot_write_age``,  ``NOR2x1``,      the group resets
+``eco1_core_reset``                           ``INVx3``
+``eco1_slot_pop_n``, ``eco1_ingress_hold``,   ``OR3x2``,       the slot-start guard and the next state
+``eco1_ingress_reset``, ``eco1_slot_gap_*``,  ``INVx1``,       of its registers
+``eco1_slot_guard_n``                         ``NOR2x1``,
+                                              ``AND4x1``
+``eco1_hold``                                 ``AND4x1``       ``re_hold_any``, the stop and the guard
+                                                               into the ingress hold
+``eco1_slot_start``                           ``AND3x1``       ``slot_start`` into the slot count,
+                                                               unless a ``SLOT`` write was just taken
+============================================  ===============  =========================================
+
+The new registers are scan flops on their unit's clock leaf. The register
+file's four join the chain of stagger group 1 that holds
+``slot_number[0]`` (chain 151) ahead of it, and the ingress's two join
+group 0's chain 138 ahead of ``slot_start``. ``scan_chains.txt`` in the
+ECO's reports is the start's map with these six inserted, and the scan
+map (doc/scan_map.rst) is generated from it.
+
+Each new cell goes to the run of fillers and decaps nearest the mean of
+its pins' peers on start cells, or of its new peers' targets where it has
+no start peer, that is wide enough for it. Only that run is taken out,
+and the rest of it is filled again. Every start cell is locked while the
+new cells are legalized, and the edit stops if a start cell moved or
+changed its master. Timing is repaired with the ECO's own cells only, by
+their size; no repair cell was needed.
+
+Every signal net then loses its wires and is routed again from its guides,
+as in the top's routed ECO stage: the detailed router keeps old wires
+beside new ones, and routing only the touched nets left 620,000 to 971,000
+markers on this top (runs top-guided, top-clocked and top-closure). ``make
+eco-finish`` runs the top's finish (names, fill, reports, netlist,
+parasitics and GDS) on the result, and ``make eco-timing`` times the new
+paths in each mode with the gates' clock arcs as sign-off times them.
+
+Sign-off configuration
+----------------------
+
+``signoff/freshet_top_eco1.toml`` includes the top's locked limits and the
+part of the top's configuration that release 1.1 and the ECO share
+(``signoff/freshet_top_common.toml``). Its ``[frozen]`` table starts from
+release 1.1's final top and keeps the ports, pins, pin order, outline and
+placement. Sign-off does not compare fillers and decaps, so the runs that
+the new cells took need no ``except`` entry, and the patch removes no
+cell. The goals were set from the planned change before the layout's
+first sign-off run:
+
+===============  =====  ==================================================
+figure           goal   reason
+===============  =====  ==================================================
+cells_added      56     twice the 28 planned cells
+cells_removed    0      the patch removes nothing
+cells_moved      0      the placement is frozen
+cells_resized    0      only the ECO's own cells are sized
+nets_rerouted    none   every signal net is routed again (recorded)
+===============  =====  ==================================================
+
+Schedule
+--------
+
+``make signoff`` runs, from a clean checkout: the partition's flow and
+views beside the slot-start check on the patched RTL; the partition's
+sign-off beside release 1.1's top flow; release 1.1's top sign-off beside
+the ECO (synthesis, edit, reroute, finish); the ECO's sign-off beside the
+own checks that read only its layout; then the checks that read the ECO's
+sign-off netlist and parasitics. The own checks run on the ECO's layout,
+the top that release 1.2 hands off, and the clock report holds release
+1.1's three open clock rows to their released figures (288.6 ps at the
+partition pins, 43.4 ps of skew, 64.2 ps of partition leaf slew).

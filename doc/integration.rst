@@ -36,6 +36,17 @@ own check passing, and ``signoff run --release`` of each level passed
 The hand-off that ``make handoff`` wrote on that build is the one
 described here.
 
+Release 1.2 hands off the same partition and release 1.1's top with the
+slot-start configuration ECO (flow variant ``eco1``, ``make eco-handoff``).
+Its pins, outline and placement are release 1.1's, and 27 cells were
+added on filler sites. What changes for the integrator is the
+configuration rule: a per-slot register write now takes effect in full at
+one slot start, the stream loses two cycles of input at each per-slot
+write and four at each slot start, and no AHB-Lite transfer waits longer
+(Interfaces of FRESHET-CE, section Where requests meet). The ECO's
+figures are in FRESHET-CE releases, section Release 1.2. The figures
+below are release 1.1's where the section does not give others.
+
 Release 1.0 is the design and flow of commit 737cc9d (FRESHET-CE
 releases, section Release 1.0), with the top in flow variant ``clocked``. Release 1.1 keeps its RTL,
 its partition and the partition's views, the constraints, the floorplan
@@ -923,16 +934,14 @@ Design
   has two unknowns and one observation. The host sets the priors from the
   measured leakage and noise power. The bench checks bit accuracy against
   the reference model, not quality (design review, row P7).
-* A per-slot register written within a few cycles of a slot start can reach
-  the generators and the partitions for different slots, which spoils that
-  slot, and a ``SLOT`` write just before a slot start is skipped. The cycle
-  windows are in Interfaces of FRESHET-CE, section Where requests meet.
-  Software writes these registers while the stream is stopped or well
-  inside a slot (design review, row P8). The bench run ``slot_start_write``
-  fails for this reason: a DMRS write 7 to 10 cycles ahead of a slot's first
-  beat mixes two configurations in that slot, where the specification has a
-  slot processed with one. It is a listed miss and is kept out of the
-  sign-off benches.
+* In releases 1.0 and 1.1 a per-slot register written within a few cycles
+  of a slot start can reach the generators and the partitions for
+  different slots, which spoils that slot, and a ``SLOT`` write just
+  before a slot start is skipped (design review, row P8). The bench run
+  ``slot_start_write`` fails there. Release 1.2 removes the weakness: a
+  write lands on one side of a one-cycle boundary, so software may write
+  these registers at any time, and the run passes on its RTL and
+  netlist.
 * One ``est_hold`` serves all eight streams. The partitions run in
   lockstep from one beat stream, so this holds as long as they stay
   identical (design review, row P9).

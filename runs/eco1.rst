@@ -71,3 +71,26 @@ takes the clock leaf of its own unit's nearest flop. On the placed
 database, estimated parasitics give at most 221 ps of slew at any new
 pin. The goals were set again for this change before its layout's first
 sign-off run.
+
+The 28-cell layout routed clean (11,708 markers after the first pass,
+none after the seventh, 68 minutes) but failed sign-off's setup by
+18.1 ps at SS in func, on 6 of 17,113 endpoints::
+
+  fail setup/func/SS: -0.018057 ns (at least 0), u_fft_ingress/head[193]$_DFF_P_/QN to g_carrier[0].u_crs_gold/next_c_init[22]$_DFFE_PP_/D
+
+The guard's OR gate was a second load on the ingress head's slot flag,
+which starts the generators' critical path: the flag's ``QN`` went from
+1.23 fF and 86.5 ps (release 1.1) to 5.02 fF and 117.1 ps, and its
+rebuffer from 26.4 to 33.9 ps. Every other item of that run that had
+finished passed, hold and slew among them.
+
+Final cut: 27 cells
+-------------------
+
+The guard now takes the pop from the ``slot_start`` flop's input, which is
+the pop outside reset, through one inverter (in reset the hold and
+``fft_tready`` flops load 0 either way, and equivalence proves the
+registers' next states). That leaves the head's flag with its release
+load. The edit adds 6 registers and 21 gates and takes out 34 fillers and
+decaps, and the route again ends with no marker (11,708 after the first
+pass, 68 minutes on 8 threads).

@@ -61,9 +61,7 @@ set hold_any_n [pin_net [find_flop {u_re_fanout/re_hold_any$*}] QN]
 set slot_start [find_net slot_start]
 set slot_start_flop [find_flop {u_fft_ingress/slot_start$*}]
 set slot_start_n [pin_net $slot_start_flop QN]
-set head_valid_n [pin_net [find_flop {u_fft_ingress/head_valid$*}] QN]
-set head_slot_n [pin_net [find_flop {u_fft_ingress/head\[193\]$*}] QN]
-set hold_n [pin_net [find_flop {u_fft_ingress/hold$*}] QN]
+set slot_start_next [pin_net $slot_start_flop D]
 set ingress_reset_n [pin_net [find_flop {u_reset_control/g_branch\[0\].branch_rst$*}] QN]
 
 # the first clock and scan enable of the new registers come from the
@@ -170,8 +168,11 @@ set slot_1_n [add_net ${prefix}_slot_write_age_1_n]
 [$slot_1 findITerm QN] connect $slot_1_n
 
 # slot-start guard: the pop of a slot's first beat and the three cycles after it
-set hold [gate INVx1_ASAP7_75t_R ingress_hold [list A $hold_n]]
-set slot_pop_n [gate OR3x2_ASAP7_75t_R slot_pop_n [list A $head_valid_n B $hold C $head_slot_n]]
+# The pop is taken from the slot_start flop's input, which is the pop out of
+# reset, rather than from the ingress head: the head's slot flag starts the
+# generators' critical path, and a second load on it cost that path 32 ps.
+# In reset the hold and fft_tready flops load 0 either way.
+set slot_pop_n [gate INVx1_ASAP7_75t_R slot_pop_n [list A $slot_start_next]]
 set ingress_reset [gate INVx1_ASAP7_75t_R ingress_reset [list A $ingress_reset_n]]
 set gap_0_next [gate NOR2x1_ASAP7_75t_R slot_gap_0 [list A $ingress_reset B $slot_start_n]]
 set gap_0 [register SDFHx1_ASAP7_75t_R {u_fft_ingress/slot_gap\[0\]$_SDFF_PP0_} $gap_0_next]
