@@ -126,9 +126,8 @@ cell                                          master           function
 ``eco1_stall_next``, ``eco1_slot_next``,      ``AND3x2``,      next state of the age registers, with
 ``eco1_stall_age``, ``eco1_slot_write_age``,  ``NOR2x1``,      the group resets
 ``eco1_core_reset``                           ``INVx3``
-``eco1_slot_pop_n``, ``eco1_ingress_hold``,   ``OR3x2``,       the slot-start guard and the next state
-``eco1_ingress_reset``, ``eco1_slot_gap_*``,  ``INVx1``,       of its registers
-``eco1_slot_guard_n``                         ``NOR2x1``,
+``eco1_slot_pop_n``, ``eco1_ingress_reset``,  ``INVx1``,       the slot-start guard and the next state
+``eco1_slot_gap_*``, ``eco1_slot_guard_n``    ``NOR2x1``,      of its registers
                                               ``AND4x1``
 ``eco1_hold``                                 ``AND4x1``       ``re_hold_any``, the stop and the guard
                                                                into the ingress hold
@@ -174,7 +173,7 @@ first sign-off run:
 ===============  =====  ==================================================
 figure           goal   reason
 ===============  =====  ==================================================
-cells_added      56     twice the 28 planned cells
+cells_added      56     twice the 28 cells first planned (27 were placed)
 cells_removed    0      the patch removes nothing
 cells_moved      0      the placement is frozen
 cells_resized    0      only the ECO's own cells are sized

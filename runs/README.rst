@@ -261,3 +261,30 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 0
      - 0
      - as partition-clocked and top-shallow's sixth run
+   * - `eco1 <eco1.rst>`_ (first cut, 20 cells)
+     - top ECO
+     - routed; sign-off stopped: 4 slew pins on the ECO's own nets, bench probing the design
+     - met (sign-off slack 45 of 45)
+     - 0
+     - met
+     - 0
+     - 0
+     - 20 cells added
+   * - `eco1 <eco1.rst>`_ (second cut, 28 cells)
+     - top ECO
+     - routed; sign-off setup fail on the ingress head's slot flag
+     - -18.1 (sign-off, func, SS)
+     - -46.7
+     - met
+     - 0
+     - 0
+     - 28 cells added
+   * - `eco1 <eco1.rst>`_ (final cut, 27 cells)
+     - top ECO
+     - routed, finished; sign-off items passing so far, clock report 0.8 ps over release 1.1 at the partition pins
+     - met (sign-off slack 45 of 45)
+     - 0
+     - met
+     - 0
+     - 0
+     - 27 cells added

@@ -94,3 +94,65 @@ registers' next states). That leaves the head's flag with its release
 load. The edit adds 6 registers and 21 gates and takes out 34 fillers and
 decaps, and the route again ends with no marker (11,708 after the first
 pass, 68 minutes on 8 threads).
+
+Sign-off and own checks of the final cut
+----------------------------------------
+
+``make signoff-eco-run`` (``signoff run signoff/freshet_top_eco1.toml -j 8
+--record``) on the 27-cell layout, 08:56 onward; the items that had
+finished when this record was written::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  frozen       5 of 5 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        45 of 45 items passed
+  PASS  bench        17 of 17 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  clocks       45 of 45 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  power        4 of 4 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  rtl          6 of 6 items passed
+
+The flow's own timing sessions on the routed database (``make
+eco-timing``, the gates' clock arcs open as sign-off times them) read
++18.5 ps of setup and -1.3 ps of hold in func, +3.2 ps of hold in shift
+and +0.5 ps in capture at FF, where release 1.1's routed ECO stage read
++11.0 and -1.0 ps in func.
+
+Own checks on the ECO layout, all passing: SLVT share (partition 18.08%,
+top 15.72%), scan check (every flop on a chain, 48,518 flops in 180
+chains with the partitions, chains of 35 to 335 flops, each in one stagger
+group), scan shift through every chain of the top, four-state, well taps,
+the pilot check on the patched RTL, BIST on the top's final netlist
+(5,148 cycles, 3 of 3 runs) and the slot-start check on the final
+netlist (``slot_start_write`` and the leads -11 to -9 of every register
+match the RTL, 437 s).
+
+The clock report (``--ceiling partition_pins=288.6 --ceiling skew=43.4
+--ceiling slew_partition=64.2``) fails on one ceiling::
+
+  core_clk at the partition clock pins, after the port SS func 289.4 250 WORSE u_partition_6/core_clk; pending row clock_report_partition_pins; above 288.6
+  skew inside a group                                  TT func 43.4  40 open  core_clk group 0
+  slew at the partitions' clock pins                   TT func 64.2  60 open  u_partition_*/clkbuf_leaf_110_core_clk/A
+  registers on port paths, from that mean              SS func 18.0  20 met
+  group means in capture, from each other              SS capture 8.6 20 met
+
+The edit touched only four clock leaf nets, yet the route cleared every
+net that is not a supply, the clock trees' nets too, and routed them again
+from their guides. Group 2's partition chain came back 0.8 ps slower
+(289.4 against 288.6 ps at ``u_partition_6``). The next run keeps the wires
+of every clock net that the edit did not touch and routes only its four
+leaves and the signal nets again. The check also shows the ceiling
+failing as it should.
+
+Flat timing of the partition's and the ECO top's sign-off netlists and
+parasitics passes (``make check-flat-timing``): func setup +6.0 ps at SS
+and hold +2.9 ps at FF, shift hold +3.1 ps and capture hold +0.5 ps at
+FF, none failing.
+
+Not run in this session: the IR budget on the final layout, the hold
+census, the ECO's ``signoff run --release``, ``make eco-handoff``
+and a ``make signoff`` from a clean checkout. The partition's ``signoff
+run --release`` on the present build gave SIGNOFF PASS (30 checks).

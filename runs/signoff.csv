@@ -32,3 +32,20 @@ freshet_top,setup_slack_ns,0.014304
 freshet_top,synth_cells,26396
 freshet_top,timed_endpoints,69372
 freshet_top,wire_length_um,524130
+freshet_top_eco1,bench_mac_lanes,2
+freshet_top_eco1,bench_slot_cycles,53449
+freshet_top_eco1,bench_slot_period,66201
+freshet_top_eco1,cell_area_um2,5796.42
+freshet_top_eco1,core_area_um2,190543
+freshet_top_eco1,die_area_um2,199778
+freshet_top_eco1,excepted_endpoints,734
+freshet_top_eco1,exceptions,17
+freshet_top_eco1,hold_slack_ns,0.000527
+freshet_top_eco1,lane_slot_cycles,35632.7
+freshet_top_eco1,max_delays_ns,1
+freshet_top_eco1,period_ns,1
+freshet_top_eco1,power_mw,260.077
+freshet_top_eco1,setup_slack_ns,0.006023
+freshet_top_eco1,synth_cells,26668
+freshet_top_eco1,timed_endpoints,69420
+freshet_top_eco1,wire_length_um,525188

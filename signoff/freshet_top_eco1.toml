@@ -19,7 +19,7 @@ gds = "build/top/results/asap7/freshet_top/eco1/6_final.gds"
 start = "build/top/results/asap7/freshet_top/shallow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# Goals of the planned change: 6 registers and 22 gates, each on free
+# Goals of the planned change: 6 registers and 22 gates (21 placed), each on free
 # sites of fillers and decaps, which sign-off does not count. No start cell
 # is removed, moved or given another master.
 [[goal]]
