@@ -71,5 +71,4 @@ partition-abstract:
 -include flow/signoff.mk
 -include flow/bist.mk
 -include flow/handoff.mk
--include flow/eco.mk
--include flow/eco_checks.mk
+-include flow/slot_start.mk

@@ -12,8 +12,13 @@ partition-signoff and checks-final) before closure, and rows C11 to C14
 from comparing the flow's estimates with sign-off on the layout of run
 top-guided. Rows D1 to D7 come from reading release 1.0's records,
 scripts and documents and one ``make signoff`` of it, and rows T1 to T5
-from the review of the release 1.1 plan for the top's clock distribution. Rows E1 to E5 come from the review of the release 1.2 plan (the slot-start
-configuration ECO), and row E6 from its slot-start sweep.
+from the review of the release 1.1 plan for the top's clock distribution.
+Rows E1 to E5 come from the review of the release 1.2 plan for the
+slot-start configuration rule, and row E6 from its slot-start sweep. Row
+F1 comes from working the specification's Ingest formulas through a
+full-scale case, and row F2 from the slot numbering of 3GPP TS 38.211.
+Rows F3 to F5 come from the constraints, the IR script and the top's
+sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +92,8 @@ configuration ECO), and row E6 from its slot-start sweep.
      - The divider flops were planned off every chain.
      - medium
      - The test_clk flops form a chain of their own, shifted only while
-       ``scan_divider_enable`` is high, which it is not in any mode.
+       ``scan_divider_enable`` is high, which it is only in the chain's
+       load (row F3).
      - Chain check counts every flop; scan shift simulation includes that
        chain.
    * - R8
@@ -224,14 +230,15 @@ configuration ECO), and row E6 from its slot-start sweep.
        ingest buffer. That slot's estimates are then wrong.
      - low
      - Not fixed in release 1.1, where software writes the per-slot
-       registers while the stream is stopped or well inside a slot. Fixed
-       in release 1.2 by the slot-start configuration ECO (rows E1 to E6):
-       each per-slot write stops the input buffer in w + 2 and w + 3, so a
-       slot takes a write in the generators and the partitions alike.
+       registers while the stream is stopped or well inside a slot. From
+       release 1.2 the RTL holds the fix (rows E1 to E6): ``core_registers``
+       stops the input buffer in w + 2 and w + 3 after each per-slot write,
+       so a slot takes a write in the generators and the partitions alike.
      - Bench run ``slot_start_write``, which fails on release 1.1 (of six
        slots with a DMRS write 18 to 1 cycles ahead of their first beat,
-       the one written 8 cycles ahead is processed with neither value) and
-       passes on release 1.2's RTL and netlist, and the slot-start check.
+       the one written 8 cycles ahead is processed with neither value), and
+       the slot-start check, which runs it and the sweep on the RTL and on
+       the top's final netlist.
    * - P9
      - ``est_hold`` is shared by the eight streams, so streams that drift 8
        or more estimates apart would fill one queue while another waits,
@@ -325,7 +332,7 @@ configuration ECO), and row E6 from its slot-start sweep.
        shift simulation, and bench runs ``slot_length`` and
        ``slot_start_write``.
      - tb/pilot_check (seen to fail on one flipped CRS bit), scan_shift,
-       P6 and P8 above (P8 a listed miss).
+       P6 and P8 above.
    * - C10
      - ``make signoff``, the sign-off of record, had never run end to end.
      - medium
@@ -543,8 +550,9 @@ configuration ECO), and row E6 from its slot-start sweep.
        w <= x - 4, partitions w <= x - 2), with no copy to move: every
        per-slot write stops the input buffer in w + 2 and w + 3, so no
        slot starts in the window where only the partitions see the write
-       (specification, Configuration).
-     - Slot-start check: the sweep on the patched RTL at every lead from
+       (specification, Configuration). The RTL holds the stop in
+       ``core_registers`` (``config_stall``).
+     - Slot-start check: the sweep on the RTL at every lead from
        26 cycles before to 4 after the first beat is taken, with the
        stream running, held back by ``fft_tvalid`` gaps and by
        ``eq_tready``, behind a table write, after a short slot and across
@@ -554,9 +562,9 @@ configuration ECO), and row E6 from its slot-start sweep.
        twelve runs, the command's maximum, and the sweep is about 66 times
        that run's 476 us.
      - high
-     - The ECO keeps the twelve runs, and an own slot-start check runs
-       ``slot_start_write`` and the sweep on the patched RTL in full and on
-       the ECO netlist at the leads around each boundary, in ``make
+     - The bench keeps its twelve runs, and an own slot-start check runs
+       ``slot_start_write`` and the sweep on the RTL in full and on the
+       top's final netlist at the leads around each boundary, in ``make
        signoff``.
      - The slot-start check, which fails on release 1.1's RTL and netlist.
    * - E3
@@ -564,26 +572,27 @@ configuration ECO), and row E6 from its slot-start sweep.
        (839,402, 619,691 and 971,370 markers), so a goal on nets rerouted
        from the planned change would fail.
      - high
-     - The ECO clears every signal net and routes it again from its
-       guides, with the placement frozen; the nets rerouted are recorded
-       against the signal net count.
-     - The ECO's run record; ``frozen`` with placement kept.
+     - The RTL holds the change (``core_registers`` and ``fft_ingress``),
+       and the top's normal flow lays it out anew, so no net is rerouted on
+       a kept layout.
+     - The top's flow and whole sign-off run in ``make signoff``.
    * - E4
      - CI running only lock, design and bench for the ECO would land its
        new registers without coverage or mutants.
      - medium
-     - CI runs the ECO configuration's lock, design, bench, coverage and
-       mutants, and release 1.1's lock, design and bench.
+     - CI runs the top's lock, design, bench, coverage and mutants on the
+       RTL, which holds the new registers in ``core_registers`` and
+       ``fft_ingress``.
      - CI on a clean clone with an empty HOME.
    * - E5
      - Repair by sizing start cells lets legalization move them, since it
        locks only cells whose master is unchanged (1 cell moved after 13
        resizes in the third ``make signoff``, 3 after 9 on top-guided).
      - medium
-     - Start cells keep their masters and places and are all locked while
-       the new cells are placed; only the ECO's own cells are sized.
-     - ``frozen`` in the ECO's sign-off, with cells moved and resized at
-       zero as goals.
+     - The RTL holds the change (``core_registers`` and ``fft_ingress``),
+       and the top's normal flow places and sizes every cell, so no start
+       cell is kept.
+     - The top's whole sign-off run in ``make signoff``.
    * - E6
      - After a slot of four beats or fewer (row P6) the next slot's first
        beat can leave the input buffer within four cycles of the previous
@@ -592,6 +601,71 @@ configuration ECO), and row E6 from its slot-start sweep.
        number of the slot before it. Release 1.1 does the same.
      - medium
      - A slot start stops the input buffer's pops in x + 1 to x + 4, so
-       the next first beat leaves in x + 5 or later.
-     - Slot-start check, condition ``short``: 144 misses on the patch
-       without the stop, none with it.
+       the next first beat leaves in x + 5 or later. The RTL holds the stop
+       in ``fft_ingress`` (the slot-start guard).
+     - Slot-start check, condition ``short``, which gave 144 misses on the
+       first patch without the stop and none with it.
+   * - F1
+     - Pilot removal and CRS extraction form each part of z and r as the
+       13-bit sum of two products of a 12-bit sample part with plus or
+       minus 1. A full-scale sample y = (-2,048, -2,048) with dI = -1 (or
+       qI = -1) gives a sum of +4,096, which ingest's 13-bit sum wrapped to
+       -4,096 in the RTL and the reference model alike, so that tone's
+       observation changed sign.
+     - medium
+     - Both sums saturate to 13 bits in ``ingest`` and in the reference
+       model, so +4,096 becomes +4,095 (specification, Ingest).
+     - Case ``default``, whose slot 0 holds the full-scale sample on every
+       stream at a DMRS tone with dI = -1 and at a CRS tone with qI = -1,
+       with both saturations in the model's required coverage; reference
+       model against RTL in every bench run.
+   * - F2
+     - The slot number counted from 0 to 19 before it wrapped, while at
+       15 kHz subcarrier spacing a frame holds 10 slots (3GPP TS 38.211,
+       Table 4.3.2-1). Slots numbered 10 to 19 initialised the DMRS
+       sequence with a slot number that the transmitter never uses, so
+       their estimates were wrong.
+     - high
+     - The slot number wraps from 9 to 0 in ``core_registers`` and in the
+       reference model, and the specification gives n_s as 0 to 9.
+     - Case ``slot_length``, whose slots are numbered 8, 9 and 0 to 4, so
+       that a regular slot follows slot 9; the pilot check on
+       ``slot_length`` and ``config``.
+   * - F3
+     - The test-control chain's load (``scan_mode`` and
+       ``scan_divider_enable`` at 1, test_clk shifting ``scan_in[180]``
+       through the counter, ``se_sample`` and ``se_retimed``) was timed in
+       no mode, since all three SDC hold ``scan_divider_enable`` at 0. In
+       the load ``se_sample`` is clocked on every test_clk edge, one gate
+       after ``count[1]``, so the path from ``count[1]`` to ``se_sample``
+       is a hold race by construction.
+     - high
+     - The project's flat timing times the load as a fourth mode, load
+       (``constraints/freshet_top_load.sdc``), at every test-control flop
+       and the chain's ports, and the top's flow reads the same mode in its
+       hold repair, so that the repair covers the race.
+     - Flat timing, mode load, at every corner; the top's scan shift
+       simulation, which loads the chain with ``scan_divider_enable``
+       high.
+   * - F4
+     - The functional IR drop check (``ir_budget``) took the SRAMs at 1.0
+       times their power (3.0 mW per ``fakeram_256x128``, 1.5 mW per
+       ``fakeram_256x64``), where the requirement is 1.25 times the full
+       load, SRAMs included.
+     - medium
+     - The workload scenario applies the factor 1.25 to every load, SRAMs
+       included. A partition enters the top's analysis at its own total,
+       which holds the factor already.
+     - IR budget check at both levels, workload rows.
+   * - F5
+     - A coverage exclusion in the top's sign-off configuration matched
+       the text ``default: begin``, which four case-default arms of
+       ``core_registers`` carry, while its reason (the crossing's state
+       register never takes codes 5 to 7) covers only the crossing state
+       machine's arm. The other three arms were left out of coverage
+       without a reason.
+     - low
+     - The exclusion matches the crossing state machine's default arm
+       alone, by its label (``default: begin : unused_state``).
+     - Sign-off's coverage check of the top, in which the other three
+       arms count.

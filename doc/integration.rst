@@ -21,46 +21,22 @@ group's clock gate, mux and root drive the two partitions and one spine
 chain for each region that holds registers of the group (FRESHET-CE
 specification, section Clock distribution).
 
-The layout of this hand-off is the one of run top-shallow, sixth run
-(commit 7ecc854). Its whole sign-off run gives SIGNOFF PASS with 30
-checks: timing is met in every mode at every corner (setup +14.3 ps at SS,
-hold +3.0 ps at FF), no pin is over the slew limit, and routing, DRC and
-LVS are clean. Every own check passes on it, the clock report with three
-of the specification's clock targets open (Known weaknesses). The
-partition is unchanged and gives SIGNOFF PASS with 29 checks (run
-partition-clocked). Release 1.1 is the design and flow of commit a99b986:
-``make signoff`` from a clean checkout of it rebuilt this layout byte for
-byte in its DEF and netlist, gave SIGNOFF PASS at both levels with every
-own check passing, and ``signoff run --release`` of each level passed
-(run make-signoff, fourth run; FRESHET-CE releases, section Release 1.1).
-The hand-off that ``make handoff`` wrote on that build is the one
-described here.
+Every per-slot register (``DMRS``, ``CRS_CELL``, ``CRS_TONES``, ``SLOT``
+and ``FIT``) takes effect in full at one slot start, in the Gold-sequence
+generators and in every partition alike, so software may write these
+registers at any time. The stream gives up two cycles of input at each
+per-slot write and four at each slot start, and these stops add no wait to
+an AHB-Lite transfer (Interfaces of FRESHET-CE, section Where requests meet).
 
-Release 1.2 hands off the same partition and release 1.1's top with the
-slot-start configuration ECO (flow variant ``eco1``, ``make eco-handoff``).
-Its pins, outline and placement are release 1.1's, and 27 cells were
-added on filler sites. What changes for the integrator is the
-configuration rule: a per-slot register write now takes effect in full at
-one slot start, the stream loses two cycles of input at each per-slot
-write and four at each slot start, and no AHB-Lite transfer waits longer
-(Interfaces of FRESHET-CE, section Where requests meet). The ECO's
-figures are in FRESHET-CE releases, section Release 1.2. The figures
-below are release 1.1's where the section does not give others.
+Both levels of this hand-off are built from the RTL by ``make signoff``
+with the released variants, through each level's normal flow, its
+sign-off and the project's own checks. Sign-off's verdict on the top is
+(to be measured), and on the partition (to be measured). The verdicts of
+the own checks on the layouts are (to be measured).
 
-Release 1.0 is the design and flow of commit 737cc9d (FRESHET-CE
-releases, section Release 1.0), with the top in flow variant ``clocked``. Release 1.1 keeps its RTL,
-its partition and the partition's views, the constraints, the floorplan
-and the pins, and changes only the top's clock distribution.
-``make top FLOW_VARIANT=clocked`` still builds release 1.0's top.
-
-Every measured figure below names its run: partition-clocked for the
-partition's layout and sign-off, and top-shallow (sixth run) for the top's
-layout, its whole sign-off run, its clock report and the project's own
-checks on it. Release 1.0's runs are named only where a figure is
-unchanged by release 1.1, and in the comparison at the end. Positions and
-sizes without a run come from the flow's scripts. Pin positions were read
-for these notes from the committed LEF and from the top's final layout,
-as marked.
+Every measured figure below names the run that it comes from. Positions
+and sizes without a run come from the flow's scripts. Pin positions are
+read from the committed LEF and from the top's final layout, as marked.
 
 Views
 -----
@@ -73,9 +49,9 @@ Makefile), so ``make handoff`` without variables writes them under
 ``build/handoff/partition/clocked`` and ``build/handoff/top/shallow``, each
 folder with a ``SHA256SUMS`` file. ``make handoff-views`` copies the
 partition's LEF and Liberty into ``views/``, where they are committed. On
-the release build both folders' ``SHA256SUMS`` check, and the partition's
-LEF and three Liberty files equal ``views/`` byte for byte (run
-make-signoff, fourth run).
+the release build, the check of both folders' ``SHA256SUMS`` and the
+comparison of the partition's LEF and three Liberty files with ``views/``
+give (to be measured).
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +114,8 @@ the same at every corner.
 The SDCs are the ones under ``constraints/``, loaded on the final layout and
 written out again with ``write_sdc``. The committed files count their port
 budgets from the register nearest the mean clock arrival with the sign-off
-package's ``at_mean_arrival``, and the written files carry the register that
-was chosen there as a plain ``-reference_pin``, so they need neither the
+package's ``at_mean_arrival``, and the written files carry the register
+chosen there as a plain ``-reference_pin``, so they need neither the
 layout nor that procedure. They keep ``set_driving_cell`` (``BUFx4_ASAP7_75t_R``
 at every input) and ``set_load`` (10 fF at every output), which chip-level
 timing replaces with the real drivers and loads.
@@ -148,12 +124,15 @@ The top is timed as its sign-off times it, from the top's netlist and SPEF
 and the partition's Liberty at the same corner, one corner a session. A flat
 analysis with both netlists and both SPEFs (the partition's once for each
 copy) is possible. Its port budgets then count from the register nearest the
-mean of all registers, partitions included, which on this layout lies 1.5 ps
-after the top's own mean at SS (483.6 against 482.1 ps). Flat, func setup
-is +14.3 ps at SS, as in sign-off, and hold at FF +3.1 ps in func and
-+3.0 ps in capture (run top-shallow, sixth run). The package holds no
-abstract of the top itself, so the chip places it from its GDS and times
-it from its netlist.
+mean of all registers, partitions included, which on this layout lies
+(to be measured) after the top's own mean at SS. Flat, func setup at SS is
+(to be measured), and hold at FF (to be measured) in func and
+(to be measured) in capture. The project's flat timing also times the
+load of the test-control chain (Clocks, below) as a fourth mode, load,
+from ``constraints/freshet_top_load.sdc``, and the top's flow repairs its
+hold. Sign-off and the package's constraints cover func, shift and capture
+only. The package holds no abstract of the top itself, so the chip places
+it from its GDS and times it from its netlist.
 
 Pins
 ----
@@ -204,10 +183,9 @@ three clock pins use M5 (0.024 x 0.192 um) and every other signal pin M7
 row, on every eighth M7 track, at least 0.4 um clear of the M7 supply
 straps, and each net runs straight up M7 over its partition to its port
 buffer in the spine's first rows above the pin. The supply pins are the M9
-straps. Positions are pin centres from the die's south-west corner, read
-from the final layout of run top-shallow, sixth run. They are the same as
-on release 1.0's layout (run top-guided), since the floorplan and pins did
-not change.
+straps. Positions are pin centres from the die's south-west corner. The
+floorplan sets them, and they are read from the final layout of run
+top-shallow, sixth run, which has the same floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -280,47 +258,48 @@ per rail. The top's share is taken at the partition pins, and the two add.
      - top
      - sum
      - run
-   * - worst rail (VDD), workload
-     - 0.148% (1.04 mV)
+   * - worst rail, workload
+     - (to be measured)
      -
      -
-     - partition-clocked
+     - (to be measured)
    * - VDD, workload
      -
-     - 1.83% (12.8 mV)
+     - (to be measured)
      -
-     - top-shallow, sixth run
+     - (to be measured)
    * - VSS, workload
      -
-     - 1.52% (10.7 mV)
+     - (to be measured)
      -
-     - top-shallow, sixth run
+     - (to be measured)
    * - VDD, 1.25 x workload
-     - 0.19% (1.30 mV)
-     - 1.94% (13.60 mV)
-     - 2.13% (14.90 mV)
-     - top-shallow, sixth run
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
    * - VSS, 1.25 x workload
-     - 0.18% (1.25 mV)
-     - 1.76% (12.30 mV)
-     - 1.94% (13.55 mV)
-     - top-shallow, sixth run
-   * - VDD, shift (group 1)
-     - 0.15% (1.03 mV)
-     - 1.50% (10.50 mV)
-     - 1.65% (11.53 mV)
-     - top-shallow, sixth run
-   * - VSS, shift (group 1)
-     - 0.13% (0.89 mV)
-     - 1.35% (9.42 mV)
-     - 1.47% (10.30 mV)
-     - top-shallow, sixth run
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
+   * - VDD, shift (worst group)
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
+   * - VSS, shift (worst group)
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
 
 The first three rows are sign-off's static analysis. The others are the
-project's ``ir_budget`` check, whose workload load is 1.25 times each cell's
-workload power with 3.0 mW for each ``fakeram_256x128`` and 1.5 mW for each
-``fakeram_256x64``. Group 1's shift window gives the largest drop on both
-rails.
+project's ``ir_budget`` check. Its workload load is 1.25 times the
+workload power of every load, SRAMs included, where each
+``fakeram_256x128`` draws 3.0 mW and each ``fakeram_256x64`` 1.5 mW before
+the factor. Its shift rows are the worst of the four groups' windows,
+which is group (to be measured).
 
 Power
 -----
@@ -335,24 +314,24 @@ Power
      - run
    * - func, workload, TT
      - partition
-     - 30.7 mW, of it SRAMs 14.1 mW
-     - partition-clocked
+     - (to be measured), of it SRAMs (to be measured)
+     - (to be measured)
    * - func, workload, TT
      - top with eight partitions
-     - 260.07 mW, each partition 30.66 mW, the top's own cells 14.8 mW (its clock network 6.5 mW)
-     - top-shallow, sixth run
+     - (to be measured), each partition (to be measured), the top's own cells (to be measured) (its clock network (to be measured))
+     - (to be measured)
    * - func, 1.25 x workload (IR load)
      - top with eight partitions
-     - 280.0 mW
-     - top-shallow, sixth run
+     - (to be measured)
+     - (to be measured)
    * - shift, one group's 2.5 ns window
      - partition
-     - 25.50 mW shifting, 1.29 mW in another group's window
-     - top-shallow, sixth run
+     - (to be measured) shifting, (to be measured) in another group's window
+     - (to be measured)
    * - shift, windows of groups 0 to 3
      - top with eight partitions
-     - 65.8, 60.6, 59.3 and 62.6 mW
-     - top-shallow, sixth run
+     - (to be measured)
+     - (to be measured)
    * - capture, memory BIST, idle
      -
      - not estimated
@@ -432,7 +411,8 @@ stopped. The counter and the two ``scan_enable`` flops have no reset. The
 tester sets them by shifting the test-control chain (``scan_in[180]`` to
 ``scan_out[180]``, four flops on test_clk) with ``scan_divider_enable`` high,
 which also holds every group clock, and then keeps ``scan_divider_enable`` at
-0 for the whole test.
+0 for the whole test. The load is timed in the project's flat timing as
+mode load (Views, above).
 
 Clock arrival
 ~~~~~~~~~~~~~
@@ -444,10 +424,12 @@ spine's first rows. The centre buffer drives a quarter buffer in each half,
 through one repeater, and each quarter buffer the taps of its half. Tap g
 lies at the x of the clock pins of partitions g and g+4 and holds the
 group's clock gate, fed from the test_clk trunk through a repeater, its
-clock mux and a root ``BUFx24``. On this layout each root feeds its two
-partition pins through two ``BUFx12`` partition chain stages, and the spine
-through one chain for each region that holds registers of the group. The
-chains of one region share a feed buffer where there are several. The hclk
+clock mux and a root ``BUFx24``. Each root feeds its two partition pins,
+through a partition chain of ``BUFx12`` stages where a spine chain is deeper
+than the partitions, and the spine through one chain for each region that
+holds registers of the group. The partition chain has (to be measured)
+stages on this layout. The chains of one region share a feed buffer where
+there are several. The hclk
 registers take a chain of their own from group 1's tap, and the
 test-control registers one from the test_clk trunk's centre. The flow sets
 each chain's length from the measured arrivals at SS and FF.
@@ -461,89 +443,73 @@ each chain's length from the measured arrivals at SS and FF.
      - corner
      - run
    * - partition, ``core_clk`` pin to registers, mean (min to max), as the views give it
-     - 193.1 (183.0 to 224.4) ps, 147.3 (139.6 to 174.6) ps, 120.8 (114.6 to 146.1) ps
+     - (to be measured)
      - SS, TT, FF
-     - partition-clocked
+     - (to be measured)
    * - partition, the Liberty views' ``min_clock_tree_path`` to ``max_clock_tree_path``, rising edge
-     - 179.1 to 229.0 ps, 136.8 to 178.1 ps, 112.5 to 149.0 ps
+     - (to be measured)
      - SS, TT, FF
-     - partition-clocked
+     - (to be measured)
    * - partition, sign-off's register arrival, skew and clock-pin slew
-     - 215.9 ps, 41.4 ps, 15.7 ps
+     - (to be measured)
      - SS, SS, TT
-     - partition-clocked
+     - (to be measured)
    * - partition, SRAM clock pins, worst slew
-     - 19.8 ps
+     - (to be measured)
      - TT
-     - top-shallow, sixth run
+     - (to be measured)
    * - top, ``core_clk`` port to each of the eight partition clock pins
-     - 281.1 to 288.6 ps, 219.0 to 224.9 ps, 186.6 to 191.5 ps, latest at ``u_partition_6``
+     - (to be measured)
      - SS, TT, FF
-     - top-shallow, sixth run
+     - (to be measured)
    * - top, ``core_clk`` port to the top's own registers, mean (sign-off)
-     - 482.1 ps, 371.8 ps, 312.8 ps
+     - (to be measured)
      - SS, TT, FF
-     - top-shallow, sixth run
+     - (to be measured)
    * - top, registers on port paths, furthest from that mean (sign-off)
-     - 17.2 ps, 11.9 ps, 9.6 ps
+     - (to be measured)
      - SS, TT, FF
-     - top-shallow, sixth run
+     - (to be measured)
    * - top, core_clk, mean register insertion of groups 0 to 3, partitions included
-     - 482.5, 479.3, 487.0, 485.4 ps
-     - SS
-     - top-shallow, sixth run
-   * - the same
-     - 370.8, 368.4, 374.7, 373.4 ps
-     - TT
-     - top-shallow, sixth run
-   * - the same
-     - 309.8, 307.7, 312.8, 312.3 ps
-     - FF
-     - top-shallow, sixth run
+     - (to be measured)
+     - SS, TT, FF
+     - (to be measured)
    * - top, core_clk, skew inside groups 0 to 3, earliest to latest register
-     - 43.4, 35.8, 36.9, 38.4 ps
+     - (to be measured)
      - TT
-     - top-shallow, sixth run
+     - (to be measured)
    * - top, group test clocks in shift and capture, mean insertion of groups 0 to 3
-     - 539.4, 548.3, 545.0, 543.2 ps
-     - SS
-     - top-shallow, sixth run
-   * - the same
-     - 411.4, 416.8, 416.4, 414.4 ps
-     - TT
-     - top-shallow, sixth run
-   * - the same
-     - 341.3, 344.8, 345.8, 344.1 ps
-     - FF
-     - top-shallow, sixth run
+     - (to be measured)
+     - SS, TT, FF
+     - (to be measured)
    * - top, group test clocks in shift and capture, skew inside groups 0 to 3
-     - 43.3, 40.6, 36.9, 38.3 ps
+     - (to be measured)
      - TT
-     - top-shallow, sixth run
+     - (to be measured)
    * - top, hclk registers, mean and skew
-     - 391.0 ps and 9.1 ps, 299.6 ps and 8.7 ps, 250.4 ps and 8.9 ps
+     - (to be measured)
      - SS, TT, FF
-     - top-shallow, sixth run
+     - (to be measured)
    * - top, test_clk registers (``count[0]``, ``count[1]``, ``scan_enable_retimed``), mean and skew
-     - 562.5 ps and 0.4 ps, 422.8 ps and 0.4 ps, 346.2 ps and 0.4 ps
+     - (to be measured)
      - SS, TT, FF
-     - top-shallow, sixth run
+     - (to be measured)
    * - top, ``se_sample`` register
-     - 561.5 ps, 420.7 ps, 343.4 ps
+     - (to be measured)
      - SS, TT, FF
-     - top-shallow, sixth run
+     - (to be measured)
    * - top, register clock pins, worst slew
-     - 47.5 ps (``u_re_fanout/g_lane[2].u_beat`` output flops)
+     - (to be measured)
      - TT
-     - top-shallow, sixth run
+     - (to be measured)
    * - top, other clock pins from each port's first buffer on, worst slew
-     - 58.4 ps (``clkbuf_leaf_18_clock_spine_3_3_chain_0_net/A``)
+     - (to be measured)
      - TT
-     - top-shallow, sixth run
+     - (to be measured)
    * - partition tree in the flat design, worst slew
-     - 64.2 ps (``clkbuf_leaf_110_core_clk/A``), four leaf-buffer inputs over 60 ps in every copy
+     - (to be measured)
      - TT
-     - top-shallow, sixth run
+     - (to be measured)
 
 Sign-off's partition figures are timed with the func constraints, which put
 ``BUFx4_ASAP7_75t_R`` on every input, ``core_clk`` included, and the views
@@ -551,13 +517,10 @@ leave that driver out. The rows marked sign-off come from the top's
 sign-off, which times the top with the partition's views. The other top
 figures come from the own clock report, which times the flat design with
 both netlists and both levels' parasitics and takes each register midway
-between its early and late arrival. On the sixth layout it gives the same
-figures from the flow's netlist and extraction as from sign-off's netlist
-and parasitics. A partition's clock pin is read at the input of its first
+between its early and late arrival. A partition's clock pin is read at the input of its first
 tree buffer, because OpenSTA keeps no timing at a hierarchical pin.
 
-The latest partition pin, ``u_partition_6``'s, is reached at SS through
-these stages:
+The latest partition pin, (to be measured), is reached at SS through these stages:
 
 .. list-table::
    :header-rows: 1
@@ -568,22 +531,22 @@ these stages:
      - delay with wire
    * - port net (climb)
      - driver of the constraints
-     - 46.4 ps
-   * - trunk (centre buffer, repeater, east quarter buffer)
+     - (to be measured)
+   * - trunk (centre buffer, repeater, quarter buffer)
      - three ``BUFx24`` SLVT
-     - 124.4 ps
-   * - group 2's clock mux
+     - (to be measured)
+   * - the group's clock mux
      - two ``NAND2x2`` SLVT
-     - 24.7 ps
+     - (to be measured)
    * - group root
      - ``BUFx24`` SLVT
-     - 28.2 ps
+     - (to be measured)
    * - partition chain
-     - two ``BUFx12`` LVT
-     - 64.9 ps
+     - (to be measured) ``BUFx12`` LVT
+     - (to be measured)
    * - partition clock pin
      -
-     - 288.6 ps
+     - (to be measured)
 
 The far end of each clock port's net, at the first buffer about 160 um up,
 is set by the chip's driver on the pin, ``BUFx4_ASAP7_75t_R`` in the
@@ -600,29 +563,28 @@ constraints. The clock report lists it but does not judge it:
      - delay, SS, TT, FF
    * - ``core_clk``
      - ``clock_core_centre/A``
-     - 82.1, 51.2, 33.8 ps
-     - 101.1, 78.6, 69.3 ps
-     - 46.4, 34.1, 28.4 ps
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
    * - ``test_clk``
      - ``clock_test_centre/A``
-     - 82.3, 51.2, 33.7 ps
-     - 101.0, 78.2, 68.8 ps
-     - 46.6, 34.2, 28.4 ps
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
    * - ``hclk``
      - ``clock_hclk_entry/A``
-     - 68.2, 40.3, 23.8 ps
-     - 102.4, 86.7, 81.1 ps
-     - 44.1, 34.6, 30.5 ps
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
 
 The clock report also drives the clock ports with stronger buffers in
 turn, after its judged figures are taken. For ``core_clk`` it gives the
-figures below (``test_clk`` is within 0.5 ps of them). The times start at
-the port, so the chip driver's own delay comes on top. A driver of
-``BUFx16f_ASAP7_75t_R`` or stronger brings the far end under 60 ps at TT
-and makes the first buffer's output about 28 ps earlier at SS, which
-would bring the partition clock pins to about 261 ps at SS. ``hclk``
-feeds a longer net, whose far end stays at 70 to 74 ps at TT with any of
-these drivers.
+figures below, and ``test_clk`` is within (to be measured) of them. The times start
+at the port, so the chip driver's own delay comes on top. With a
+``BUFx16f_ASAP7_75t_R`` or stronger driver, the first buffer's output
+moves (to be measured) earlier at SS, which would bring the partition clock pins to
+(to be measured) at SS. The far end of ``hclk``, a longer net, reads (to be measured) at TT
+with these drivers.
 
 .. list-table::
    :header-rows: 1
@@ -634,30 +596,30 @@ these drivers.
      - first buffer output, SS
      - far-end slew, TT
    * - ``BUFx4_ASAP7_75t_R`` (the constraints')
-     - 101.1 ps
-     - 46.4 ps
-     - 83.1 ps
-     - 78.6 ps
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
    * - ``BUFx8_ASAP7_75t_R``
-     - 74.4 ps
-     - 31.3 ps
-     - 65.3 ps
-     - 64.2 ps
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
    * - ``BUFx12_ASAP7_75t_R``
-     - 66.8 ps
-     - 27.0 ps
-     - 60.0 ps
-     - 60.3 ps
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
    * - ``BUFx16f_ASAP7_75t_R``
-     - 61.6 ps
-     - 22.8 ps
-     - 55.1 ps
-     - 57.6 ps
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
    * - ``BUFx24_ASAP7_75t_R``
-     - 59.5 ps
-     - 21.1 ps
-     - 53.1 ps
-     - 56.2 ps
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
 
 Against the specification's clock targets:
 
@@ -673,52 +635,53 @@ Against the specification's clock targets:
    * - core_clk at the partition clock pins, after the port
      - SS
      - 250 ps
-     - 288.6 ps, missed
-     - top-shallow, sixth run
+     - (to be measured)
+     - (to be measured)
    * - mean register arrival, partitions included
      - SS
      - 600 ps
-     - 483.6 ps, met
-     - top-shallow, sixth run
+     - (to be measured)
+     - (to be measured)
    * - registers on port paths, from that mean
      - SS and FF
      - 20 ps
-     - 15.7 ps and 11.7 ps, met
-     - top-shallow, sixth run
+     - (to be measured)
+     - (to be measured)
    * - skew inside a group, func
      - TT
      - 40 ps
-     - 35.8 to 43.4 ps, missed in group 0
-     - top-shallow, sixth run
+     - (to be measured)
+     - (to be measured)
    * - skew inside a group, shift and capture
      - TT
      - 40 ps
-     - 36.9 to 43.3 ps, missed in groups 0 and 1
-     - top-shallow, sixth run
+     - (to be measured)
+     - (to be measured)
    * - group means in capture, from each other
      - SS and FF
      - 20 ps
-     - 8.9 ps and 4.4 ps, met
-     - top-shallow, sixth run
+     - (to be measured)
+     - (to be measured)
    * - slew at every clock pin, the top's own
      - TT
      - 60 ps
-     - 58.4 ps, met
-     - top-shallow, sixth run
+     - (to be measured)
+     - (to be measured)
    * - slew at every clock pin, the partitions'
      - TT
      - 60 ps
-     - 64.2 ps, missed
-     - top-shallow, sixth run
+     - (to be measured)
+     - (to be measured)
 
-Each of the three misses stands as an open item of sign-off's pending list
+Sign-off's pending list holds three of these targets open
 (``clock_report_partition_pins``, ``clock_report_skew`` and
-``clock_report_slew``), so the clock report shows it as open and passes.
+``clock_report_slew``): core_clk at the partition clock pins, skew inside
+a group and slew at the partitions' clock pins. The clock report shows a
+miss of such a target as open and passes.
 
 The top's port budgets count from its own registers, so a chip that times
-the block from its ``core_clk`` port sees their insertion, about 0.48 ns
-at SS (482.1 ps at SS, 371.8 ps at TT and 312.8 ps at FF, run top-shallow,
-sixth run), ahead of every budget below.
+the block from its ``core_clk`` port sees their mean insertion (Clock
+arrival, above) ahead of every budget below.
 
 Port budgets
 ------------
@@ -784,6 +747,14 @@ the period less the uncertainty.
      - group 3's test clock
      - 4,000 ps
      -
+   * - **top, load (flat timing only)**
+     -
+     -
+     -
+   * - ``scan_in[180]``, ``scan_out[180]``
+     - test_clk
+     - 1,000 ps
+     -
    * - **partition, func**
      -
      -
@@ -811,8 +782,10 @@ Derates are 0.95 early and 1.05 late, and at the partition the SRAM arcs
 carry 0.90 and 1.10. Held by case analysis in func: ``scan_mode``,
 ``scan_divider_enable``, ``test_clk`` and ``scan_in`` at 0. In shift and
 capture: ``scan_mode`` 1, ``scan_divider_enable`` 0, ``core_rst_n`` 1, and in
-capture ``scan_enable`` 0. The partition's test-mode constraints hold its
-``scan_enable`` at 1 in shift and 0 in capture.
+capture ``scan_enable`` 0. In load: ``scan_mode``, ``scan_divider_enable``
+and ``core_rst_n`` 1, with no clock past the group clock gates. The
+partition's test-mode constraints hold its ``scan_enable`` at 1 in shift
+and 0 in capture.
 
 Resets and bring-up
 -------------------
@@ -890,7 +863,7 @@ send the compaction command, compact 16 steps and return the signatures.
      - source
    * - ``BIST_CYCLES``
      - 5,148
-     - bench run ``bist`` on the RTL, and the final netlists of both levels in run top-shallow, sixth run
+     - bench run ``bist`` on the RTL, and the final netlists of both levels (to be measured)
    * - ``SIGNATURE0`` to ``SIGNATURE7``
      - 0x65730B7F each
      - the reference model, good memories
@@ -898,11 +871,12 @@ send the compaction command, compact 16 steps and return the signatures.
      - 5.15 us
      - from ``BIST_CYCLES``
 
-In run top-shallow, sixth run, all eight signatures matched on the
-netlists of both levels, and the two fault runs (an address bit of
-partition 0's ``grid0`` stuck at 0, and every output of partition 5's
-``cov1`` stuck at 0) changed only the faulty partition's signature. The
-power drawn during a run was not estimated.
+The own BIST check compares the eight signatures on the final netlists
+of both levels, and two fault runs (an address bit of partition 0's
+``grid0`` stuck at 0, and every output of partition 5's ``cov1`` stuck at
+0) must change only the faulty partition's signature. On the released
+layouts it gives (to be measured). The power drawn during a run is not
+estimated.
 
 SRAM models
 -----------
@@ -934,14 +908,6 @@ Design
   has two unknowns and one observation. The host sets the priors from the
   measured leakage and noise power. The bench checks bit accuracy against
   the reference model, not quality (design review, row P7).
-* In releases 1.0 and 1.1 a per-slot register written within a few cycles
-  of a slot start can reach the generators and the partitions for
-  different slots, which spoils that slot, and a ``SLOT`` write just
-  before a slot start is skipped (design review, row P8). The bench run
-  ``slot_start_write`` fails there. Release 1.2 removes the weakness: a
-  write lands on one side of a one-cycle boundary, so software may write
-  these registers at any time, and the run passes on its RTL and
-  netlist.
 * One ``est_hold`` serves all eight streams. The partitions run in
   lockstep from one beat stream, so this holds as long as they stay
   identical (design review, row P9).
@@ -955,8 +921,8 @@ Design
 * The SRAMs' SS and FF timing is the typical view derated (SRAM models,
   above).
 
-Implementation (run top-shallow, sixth run)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Implementation
+~~~~~~~~~~~~~~
 
 Worst slack of register and port paths together in the top's whole
 sign-off run:
@@ -970,142 +936,33 @@ sign-off run:
      - TT setup / hold
      - FF setup / hold
    * - func
-     - +14.3 / +29.0 ps
-     - +116.9 / +14.5 ps
-     - +159.0 / +3.0 ps
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
    * - shift
-     - +1,059.1 / +29.0 ps
-     - +1,200.7 / +14.5 ps
-     - +1,254.4 / +3.5 ps
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
    * - capture
-     - +1,059.1 / +29.0 ps
-     - +1,200.7 / +14.5 ps
-     - +1,254.4 / +3.0 ps
+     - (to be measured)
+     - (to be measured)
+     - (to be measured)
 
-* The margins are thin where they bind. Func hold at FF is +3.0 ps
-  (``eq_tready`` into ``u_output_aligner/bank_valid[0]``), hold in the
-  test modes +3.5 ps (shift) and +3.0 ps (capture), and func setup at SS
-  +14.3 ps (``u_fft_ingress/hold`` into
-  ``g_carrier[1].u_dmrs_gold/next_c_init[30]``). Flat timing of both
-  levels agrees: func setup +14.3 ps at SS and hold +3.1 ps at FF. The
-  worst slew of a signal pin is 0.302 ns at SS
-  (``u_re_fanout/g_lane[6].u_beat/_070_/Y``) against the 0.32 ns limit.
-* Sign-off's DRC deck ran on 404 of the die's 2,016 windows, and its LVS
-  traces metal and vias to the cells' pins, since the kit has no LVS deck.
+* The worst func hold path at FF and setup path at SS are
+  (to be measured), and the worst slew of a signal pin at SS is
+  (to be measured) against the 0.32 ns limit.
+* Sign-off's DRC deck runs on (to be measured) of the die's 2,016
+  windows, and its LVS traces metal and vias to the cells' pins, since the
+  kit has no LVS deck.
 * On the tester, a scan input's own board delay adds to the hold of its
   path.
-* core_clk reaches the partition clock pins 288.6 ps after the port at SS,
-  against 250 ps. The climb takes 46.4 ps with the constraints' driver and
-  the two partition chain stages 64.9 ps (Clock arrival, above). The
-  chain stages were set at the tree step by the deepest spine chains,
-  those of group 3's aligner branches. A ``BUFx16f_ASAP7_75t_R`` or
-  stronger driver on the pin makes the first buffer about 28 ps earlier
-  at SS, which still leaves about 261 ps.
-* Skew inside group 0 is 43.4 ps at TT in func and 43.3 ps in the test
-  modes, and inside group 1 40.6 ps in the test modes, against 40 ps.
-  Group 0 spans from spine registers of ``g_carrier[1].u_dmrs_gold`` and
-  the output aligner's stream 0 (355.0 ps in func) to partition 0's own
-  registers (398.4 ps). In the test modes group 1 spans from the AHB-Lite
-  registers, which take group 1's test clock through their mux (404.1 ps),
-  to partition 5's registers (444.7 ps).
-* Four leaf-buffer inputs of the partition's own tree read 60.9 to
-  64.2 ps at TT in all eight copies, against 60 ps. They were over on
-  release 1.0's layout as well (run clock-baseline) and belong to the
-  released partition, which release 1.1 keeps.
+* Sign-off's pending list holds three of the specification's clock targets
+  open: core_clk at the partition clock pins, skew inside a group and slew
+  at the partitions' clock pins (Clock arrival, above). Between the
+  ``core_clk`` port and the partition clock pins lie the port net's climb
+  and the partition chain stages, which the tree step sets by the deepest
+  spine chains. A stronger chip driver on the pin shortens the climb.
 * The slew and delay of the clock ports' own nets are left to the chip's
   driver (Clock arrival, above).
-* The top holds 5,182 hold and delay cells, against 5,689 in release
-  1.0's final database, both counted by the hold census in run
-  top-shallow:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - class of the worst path through the cell
-     - release 1.0
-     - release 1.1
-   * - inside a group
-     - 3,953
-     - 3,438
-   * - between groups
-     - 351
-     - 373
-   * - into partitions
-     - 2
-     - 45
-   * - ports
-     - 1,238
-     - 1,197
-   * - test modes only
-     - 145
-     - 129
-   * - all
-     - 5,689
-     - 5,182
-
-Inside a group 3,416 of the 3,438 cells sit on scan-in pins.
-
-Release 1.0
------------
-
-Release 1.0's top (flow variant ``clocked``) differs from this one only in
-its clock distribution. Its figures, against those of run top-shallow,
-sixth run:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 18 22 20
-
-   * - figure
-     - release 1.0
-     - run
-     - release 1.1
-   * - setup, func, SS
-     - +12.5 ps
-     - top-closure
-     - +14.3 ps
-   * - hold, func, FF
-     - +0.7 ps
-     - top-closure
-     - +3.0 ps
-   * - hold, shift and capture, FF
-     - +2.2 ps
-     - top-closure
-     - +3.5 and +3.0 ps
-   * - power on the workload, TT
-     - 259.89 mW
-     - top-closure
-     - 260.07 mW
-   * - wire
-     - 526,349 um
-     - top-closure
-     - 524,130 um
-   * - core_clk at the partition clock pins, SS
-     - 339.1 ps
-     - clock-baseline
-     - 288.6 ps
-   * - mean register arrival, partitions included, SS
-     - 532.5 ps
-     - clock-baseline
-     - 483.6 ps
-   * - registers on port paths, from that mean, SS and FF
-     - 48.0 and 29.6 ps
-     - clock-baseline
-     - 15.7 and 11.7 ps
-   * - skew inside a group, worst group, TT
-     - 107.8 ps (group 3)
-     - clock-baseline
-     - 43.4 ps (group 0)
-   * - group means in capture, apart, SS and FF
-     - 24.7 and 15.5 ps
-     - clock-baseline
-     - 8.9 and 4.4 ps
-   * - slew at the top's own clock pins, TT
-     - 58.6 ps
-     - clock-baseline
-     - 58.4 ps
-   * - clock tree cells
-     - 1,267
-     - clock-baseline
-     - 1,149
+* The top holds (to be measured) hold and delay cells, counted by class
+  by the hold census.

@@ -2,7 +2,7 @@ Interfaces of FRESHET-CE
 ========================
 
 This document gives what is seen at the ports and registers of both levels,
-as the frozen RTL implements it. The function behind them is in the
+as the RTL implements it. The function behind them is in the
 FRESHET-CE specification. Where the RTL and the specification differ, the
 RTL's behaviour is written here and the difference is given in a note.
 
@@ -44,7 +44,7 @@ port                       dir    width   clock                 in reset      fu
 ``ahb_hresp``              out    1       hclk                  0             1 for ERROR (two-cycle response)
 ``scan_mode``              in     1       static                              1 selects the test clocks and opens ``scan_out``
 ``scan_enable``            in     1       se_sample                           1 shifts, 0 captures, sampled once per 10 ns
-``scan_divider_enable``    in     1       test_clk                            1 shifts the test-control chain, 0 in every mode
+``scan_divider_enable``    in     1       test_clk                            1 loads the test-control chain, 0 in every other mode
 ``scan_in``                in     181     shift_clk of group                  chain inputs
 ``scan_out``               out    181     shift_clk of group    see text      chain outputs, 0 while ``scan_mode`` is 0
 =========================  =====  ======  ====================  ============  ==================================================
@@ -52,9 +52,9 @@ port                       dir    width   clock                 in reset      fu
 ``scan_in`` and ``scan_out`` are ``8 SCAN_CHAINS + 4 TOP_CHAINS + 1`` wide
 (16 and 13 in ``freshet_pkg``): the partitions' chains, the spine regions'
 chains and the test-control chain (bit 180, on test_clk). The chain and
-stagger-group map lists every chain. In the RTL the chains are not yet
-stitched, so ``scan_out`` is 0 in every mode except bit 180, which shows the
-test-control chain while ``scan_mode`` is 1.
+stagger-group map lists every chain. The chains are stitched by the flow,
+not in the RTL, so in RTL simulation ``scan_out`` is 0 in every mode except
+bit 180, which shows the test-control chain while ``scan_mode`` is 1.
 
 In function ``scan_mode``, ``scan_divider_enable``, ``scan_in`` and
 ``test_clk`` are held at 0. ``scan_enable`` reaches the design only through
@@ -109,8 +109,11 @@ register of the core domain crosses to core_clk by a four-phase request and
 acknowledge handshake, each level through a two-flop synchronizer, and the
 transfer waits with ``ahb_hreadyout`` low until the core has done it. At
 the nominal clocks (1.0 ns and 2.5 ns) this costs 4 or 5 hclk wait states,
-and 9 for a ``TABLE_HI`` write that no read holds back. Read data is presented in
-the cycle in which ``ahb_hreadyout`` returns high. While core_clk logic is in
+and 9 for a ``TABLE_HI`` write that no read holds back. An access that starts
+less than two hclk cycles after the previous core access ended waits up to 7
+cycles, and a ``TABLE_HI`` write up to 11, since the previous handshake first
+returns to zero. Read data is presented in the cycle in which
+``ahb_hreadyout`` returns high. While core_clk logic is in
 reset, as seen in ``HSTATUS.CORE_RESET``, an access to a core register ends
 with ERROR and has no effect.
 
@@ -164,7 +167,8 @@ register            bits     field                access  reset     function
 ``CRS_TONES``       1:0      phase                RW      0         a CRS tone has ``k mod 3`` equal to phase
                     14:4     low                  RW      36        lowest CRS tone
                     26:16    high                 RW      1,235     highest CRS tone
-``SLOT``            4:0      slot number          RW      0         number of the next slot; reads back the value written
+``SLOT``            4:0      slot number          RW      0         number of the next slot; a read returns the last value
+                                                                    written, not the count
 ``FIT``             11:0     lambda_h             RW      256       prior weight in units of 1/256, below 16 used as 16
                     18:16    tap class            RW      0         class of the interpolation taps
 ``TABLE_ADDR``      8:0      address              RW      0         word address of the next table write
@@ -178,7 +182,7 @@ register            bits     field                access  reset     function
 ==================  =======  ===================  ======  ========  ==============================================================
 
 The RTL does not check field values. The specification requires l_A < l_B
-within symbols 0 to 13 and a slot number of 0 to 19, and other values give
+within symbols 0 to 13 and a slot number of 0 to 9, and other values give
 undefined estimates.
 
 Per-slot registers
@@ -191,8 +195,9 @@ requests meet". The Gold-sequence generators at the top use ``DMRS``,
 the CRS symbol mask, ``CRS_TONES`` and ``FIT``, which a write of those
 registers broadcasts to them.
 
-The slot number counts up by one at every slot start and wraps from 19 to 0.
-Written values of 20 to 31 count up to 31 and then wrap to 0.
+The slot number counts up by one at every slot start and wraps from 9 to 0.
+Written values of 10 to 31 count up to 31 and then wrap to 0, and give
+undefined estimates.
 
 Table writes
 ~~~~~~~~~~~~
@@ -223,10 +228,10 @@ In the cases below, w is the core_clk cycle in which the crossing performs
 a register write (the register holds the new value from the next cycle),
 and x is the cycle in which a slot's first beat leaves the top's input
 buffer. With the buffer empty, x is two cycles after the beat moves at the
-port. The per-slot rows are those of release 1.2 (specification,
-Configuration). The slot-start check runs them on the RTL at every lead
+port. The per-slot rows follow the FRESHET-CE specification, section
+Configuration. The slot-start check runs them on the RTL at every lead
 from 26 cycles before to 4 cycles after the first beat is taken, and on
-the ECO's netlist at the leads around each boundary.
+the top's final netlist at the leads around each boundary.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +244,7 @@ the ECO's netlist at the leads around each boundary.
    * - access to a core register while ``HSTATUS.CORE_RESET`` is 1
      - ERROR at once, with no effect. Registers of the hclk domain answer as usual.
    * - core reset during a waiting core transfer
-     - The transfer ends with ERROR. The core may have done the access before the reset, which then returns every core register to its reset value anyway. A table word in flight may or may not be written.
+     - The transfer ends with ERROR, or with OKAY where the core's acknowledge reaches hclk before its reset does. Either way every core register holds its reset value afterwards. A table word in flight may or may not be written.
    * - ``ahb_hresetn`` during a waiting core transfer
      - The transfer ends. A request that the core has seen is completed there, and one that it has not is dropped, so a write is done once or not at all. After ``TABLE_HI`` the address has advanced by one exactly when the word was written. A later core access waits at the core until the earlier one is done.
    * - write of 1 to CORE_RESET_SEEN while the core is in reset
@@ -265,13 +270,12 @@ the ECO's netlist at the leads around each boundary.
    * - per-slot write while a table write is in flight
      - The register file takes it after the table write's transfer is done, and its word goes on the broadcast in w + 1, so the rows above hold unchanged.
    * - core reset during a waiting or pending per-slot write
-     - The transfer ends with ERROR, and the register, the stop and the held ``SLOT`` flag return to their reset values with the other core_clk registers.
+     - The transfer ends as for any waiting core transfer, and the register, the stop and the held ``SLOT`` flag return to their reset values with the other core_clk registers.
 
-Software still can't place w against x, so a write near a slot start lands
-on one of the two sides of the boundary, and the slot and the next one are
+Software can't place w against x, so a write near a slot start lands on
+one of the two sides of the boundary, and the slot and the next one are
 each processed with one configuration. Each per-slot write takes two cycles
-of input from the stream, and each slot start four. Release 1.1's windows, in which a slot could take
-part of a write, are kept in the slot-start configuration ECO document.
+of input from the stream, and each slot start four.
 
 Partition ports
 ---------------

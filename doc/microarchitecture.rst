@@ -21,10 +21,10 @@ ingest
 
 Takes the registered beat stream into a 16-entry buffer. ``re_hold`` is a
 register, set while the buffer holds 4 or more beats. At the buffer's
-output it counts symbol and tone (``re_slot_start`` sets l = 0, k = 0;
+input it counts symbol and tone (``re_slot_start`` sets l = 0, k = 0;
 ``re_symbol_start`` adds one to l and sets k = 0; other beats add one to k).
-At the output of a slot-start beat it copies the pending configuration into
-the fit configuration (l_A, l_B, CRS mask, phase, low, high, lambda_h,
+As a slot-start beat enters the buffer, it copies the pending configuration
+into the fit configuration (l_A, l_B, CRS mask, phase, low, high, lambda_h,
 class). Beats outside the DMRS symbols leave the buffer at once. DMRS beats
 leave it when the grid is free. After it sends the last pair of symbol B the
 grid is busy until the sequencer pulses ``grid_release``.
@@ -170,7 +170,8 @@ unit                 group  function
                             ICGs and clock muxes, hclk test mux
 ``reset_control``    all    two-flop synchronizer of ``core_rst_n`` and a registered reset
                             tree with one branch per group
-``fft_ingress``      0      input registers, two-entry skid buffer, ``fft_tready`` register
+``fft_ingress``      0      input registers, two-entry skid buffer, ``fft_tready`` register,
+                            slot-start guard
 ``dmrs_gold``        0      one per carrier, DMRS pilot bits for every beat
 ``crs_gold``         0      one per carrier, CRS pilot bits for every beat
 ``re_fanout``        0-3    beat and pilot pipeline to each partition, the same number of
@@ -181,7 +182,7 @@ unit                 group  function
 ``ahb_registers``    1      AHB-Lite slave on hclk, ID and HSTATUS, the request and
                             acknowledge crossing
 ``core_registers``   1      the core_clk register file, cfg broadcast and table writes,
-                            waiting for ``cfg_ready``
+                            waiting for ``cfg_ready``, slot counter, per-slot write stop
 ``bist_controller``  1      March C- sequencer, command broadcast, done and signatures
 ===================  =====  =================================================================
 
@@ -190,3 +191,11 @@ with a request level, and {read data, error} back with an acknowledge level
 (four-phase handshake, each level through a ``synchronizer``). Held data
 registers have no reset. The core reset, synchronized into hclk, ends a
 waiting transfer with ERROR and keeps the request low.
+
+``core_registers`` raises ``config_stall`` in the two cycles after each
+write of a per-slot register. The top ORs it into ``re_hold_any`` at the
+ingress, whose own slot-start guard holds the pops for the four cycles after
+each slot's first pop. Both act through the ingress's hold register as a
+partition's ``re_hold`` does, which gives the stops of the FRESHET-CE
+specification, section Configuration. A ``SLOT`` write in the two cycles
+before ``slot_start`` is kept past that count.

@@ -11,8 +11,8 @@ interfaces, the Gold-sequence generators, the register file, memory BIST and
 test clocking. Partition p serves carrier p/4 and antenna p%4.
 
 Ports and registers are specified in the interface specification (Interfaces
-of FRESHET-CE). The unit boundaries inside both levels are given in the
-microarchitecture document. This document fixes the function, the arithmetic
+of FRESHET-CE). The unit boundaries inside both levels are given in
+FRESHET-CE microarchitecture. This document fixes the function, the arithmetic
 that the reference model and the RTL share bit for bit, the schedule, resets,
 memory BIST, clocking and the floorplan.
 
@@ -54,7 +54,7 @@ N_C = 1,600, initialised per symbol with
   c_init = (2^17 (14 n_s + l + 1)(2 N_ID + 1) + 2 N_ID + n_SCID) mod 2^31
 
 as in TS 38.211 section 7.4.1.1.1, where n_s is the slot number within the
-frame (0 to 19) and N_ID and n_SCID are fields of the ``DMRS`` register. The
+frame (0 to 9) and N_ID and n_SCID are fields of the ``DMRS`` register. The
 frequency cover code of port 1000 is (+1, +1) and of port 1001 (+1, -1) over
 the tone pair (m, m+1) with m even.
 
@@ -98,14 +98,21 @@ Ingest
 For every beat of a DMRS symbol with k even (m = k/2), with the received
 sample y = (yI, yQ), the DMRS bits give dI = 1 - 2c(2m) and dQ = 1 - 2c(2m+1).
 
-* Pilot removal: z(m) = (yI dI + yQ dQ, yQ dI - yI dQ), 13 bits.
+* Pilot removal: z(m) = (sat13(yI dI + yQ dQ), sat13(yQ dI - yI dQ)).
 * CRS extraction: if tone k carries CRS, with qI and qQ from ``pilot_crs``
-  alike, r(m) = (yI qI + yQ qQ, yQ qI - yI qQ), 13 bits, and the leakage code
-  g(m) is the product conj(d) q / 2, which is one of 1, -1, j and -j: it is
-  (dI qI, 0) when dI qI = dQ qQ, else (0, dI qQ). Without CRS, r(m) = 0,
-  g(m) = 0 and crs(m) = 0.
+  alike, r(m) = (sat13(yI qI + yQ qQ), sat13(yQ qI - yI qQ)), and the
+  leakage code g(m) is the product conj(d) q / 2, which is one of 1, -1, j
+  and -j: it is (dI qI, 0) when dI qI = dQ qQ, else (0, dI qQ). Without
+  CRS, r(m) = 0, g(m) = 0 and crs(m) = 0.
 * Despreading over the pair j (m = 2j and 2j+1):
   u0(j) = z(2j) + z(2j+1) and u1(j) = z(2j) - z(2j+1), 14 bits.
+
+A sample is 12-bit two's complement, so each product term of z and r lies
+in the range -2047 to 2048 and their sum in the range -4094 to 4096. The
+only sum outside 13 bits is +4096, which a full-scale sample
+y = (-2048, -2048) gives with dI = -1 (or qI = -1), and sat13 turns it into
++4095. The despread u thus stays within 14 bits, and the operands u_op and
+r_op of the joint fit within 12.
 
 Joint fit
 ~~~~~~~~~
@@ -160,8 +167,9 @@ frequency interpolation of grid estimates:
   where m2 = -1 and 634 where m2 = 636.
 * The nearer DMRS symbol N is A when ``2l <= l_A + l_B``, else B.
 * Samples: S0 = x(A, m, p), S1 = x(B, m, p), S2 = x(N, m2, p).
-* Taps T0, T1 and T2 are complex, 10-bit I and Q in units of 1/256, from the
-  tap word of class c (``FIT`` register), symbol l and parity k & 1.
+* Taps T0, T1 and T2 are complex, 10-bit two's complement I and Q in units
+  of 1/256, from the tap word of class c (``FIT`` register), symbol l and
+  parity k & 1.
 * Three MAC steps on one lane: ``acc = sum over i of (4 Ti) * (Si >> 4)``.
 * The output estimate is ``sat12(rshift(acc, 10))``.
 
@@ -187,7 +195,8 @@ The table is 512 words of 64 bits in two banks (``cov0`` holds words 0 to
 contents            word address                               layout
 ==================  =========================================  =====================================================
 taps, class c,      ``256 c[2] + 32 c[1:0] + 2 l + parity``     T0 I [9:0], T0 Q [19:10], T1 I [29:20], T1 Q [39:30],
-symbol l, parity                                               T2 I [49:40], T2 Q [59:50], bits 63 to 60 unused
+symbol l, parity                                               T2 I [49:40], T2 Q [59:50], two's complement,
+                                                               bits 63 to 60 unused
 CRS priors, tones   ``256 (q & 1) + 128 + (q >> 1)``           lambda_c(4q + n) in bits 16n + 11 to 16n, unsigned,
 4q to 4q+3                                                     for n = 0 to 3
 ==================  =========================================  =====================================================
@@ -254,13 +263,11 @@ file. ``DMRS``, ``CRS_CELL``, ``CRS_TONES``, ``SLOT`` and ``FIT`` take effect
 at the next slot start, in the top's generators and in every partition, so a
 slot is processed with one configuration. ``CONTROL`` takes effect at once.
 
-Release 1.2 holds this rule at every distance between a write and a slot
-start (release 1.1 held it only outside a few cycles around the slot start;
-the slot-start configuration ECO document gives release 1.1's rule as
-history). Times are core_clk cycles. w is the cycle in which the register
-file performs the write (the register holds the new value from w + 1), and
-x is the cycle in which a slot's first beat leaves the top's input buffer
-(its pop at the ingress head).
+The rule holds at every distance between a write and a slot start. Times
+are core_clk cycles. w is the cycle in which the register file performs the
+write (the register holds the new value from w + 1), and x is the cycle in
+which a slot's first beat leaves the top's input buffer (its pop at the
+ingress head).
 
 * The generators take ``DMRS``, ``CRS_CELL``, ``CRS_TONES`` and ``SLOT``
   through three registers, so the slot popped in x uses their values of
@@ -284,20 +291,19 @@ x is the cycle in which a slot's first beat leaves the top's input buffer
   for the slot popped in x. A ``SLOT`` write in w = x - 1 or x, after the
   generators took the number for that slot, is kept for the next slot
   instead of being counted past, and a write in w = x + 1 wins over the
-  count as before. No written number is lost or skipped.
-* The count of the slot popped in x is in the register from x + 2, and the
+  count. No written number is lost or skipped.
+* The count of the slot popped in x is in the slot counter from x + 2, and the
   next slot's generators take the number three cycles before its pop. A
   slot start therefore stops the input buffer's pops in x + 1 to x + 4,
   so the next slot's first beat leaves in x + 5 or later and gets the next
-  number even after a slot of four beats or fewer (release 1.1 gave such
-  a slot the number of the slot before it).
+  number even after a slot of four beats or fewer.
 
 The boundary is therefore one cycle for every per-slot register: a write in
 w <= x - 2 gives the slot popped in x the new value, and a write in
 w >= x - 1 gives it to the next slot. It holds however long a slot's first
 beat waits in the input buffer (gaps in ``fft_tvalid``, ``re_hold``,
 ``eq_tready`` low), since a waiting beat moves x but not w, and for slots of
-any length, since each pop is judged alone. The fix adds no wait to an
+any length, since each pop is judged alone. The stops add no wait to an
 AHB-Lite transfer. Each per-slot write costs the stream two cycles of
 input and each slot start four, about 0.01% of a slot. A core reset clears
 both stops and the held ``SLOT`` flag with the other core_clk registers,
@@ -343,8 +349,8 @@ knows that the configuration and tables must be written again.
 A reset of the hclk domain alone ends the bus transfer. A crossing request
 that was already seen by the core is completed there, and one that was not
 is dropped, so a register or table write in flight is either done once in
-full or not at all. A write that the core repeats after a reset of its own
-writes the same word again. Held data registers of the crossings have no
+full or not at all. A write that software repeats after the reset writes
+the same word again. Held data registers of the crossings have no
 reset.
 
 The test_clk domain (the stagger counter and the ``scan_enable`` retiming
@@ -421,8 +427,11 @@ or all capture once together. The ``scan_enable`` port is timed against the
 sampling pulse with the full 4 ns input delay.
 
 The counter and the two ``scan_enable`` flops form the test-control chain,
-shifted only while ``scan_divider_enable`` is high. It is low in all three
-modes, so the counter runs in shift and capture.
+shifted only while ``scan_divider_enable`` is high, which also stops every
+group clock. The tester loads the chain that way before a test and then
+holds ``scan_divider_enable`` low, so the counter runs in shift and
+capture. The load is timed as a mode of its own (``load``), beside func,
+shift and capture.
 
 Every flop is on a scan chain. Each chain but the test-control chain lies in
 one stagger group and holds at most 360 flops (10% under the limit of 400).
@@ -446,11 +455,10 @@ of the middle channel on M5, 1.5 um either side of its centre and 4.5 um
 east of it. The channel holds no rows, so each port net climbs about 160 um
 to its first buffer in the spine's first rows above the macro halo. The
 climb runs on M7 between the supply straps at the minimum width and double
-spacing, and steps up to M7 at the pin. It takes about 46 ps at SS (run
-top-shallow). A climb drawn 0.16 um wide (third run) gained nothing there,
-since the kit's extraction rules, which the flow and sign-off read, give
-each layer one width. Its far end is set by the driver outside the block,
-``BUFx4`` in the constraints, so the port net is reported per corner but
+spacing, and steps up to M7 at the pin. It takes about 46 ps at SS. A
+wider climb gains nothing, since the kit's extraction rules, which the flow
+and sign-off read, give each layer one width. Its far end is set by the
+driver outside the block, ``BUFx4`` in the constraints, so the port net is reported per corner but
 not judged against the transition target. The tree step's clock-net
 repair puts a buffer at the far end of a climb, next to the first buffer,
 which adds a stage and shortens nothing, so it is taken off after the
@@ -512,11 +520,9 @@ chain of equal length in every group only where a spine chain is deeper
 than the partitions, the hclk chain to group 1's, and the test-control
 chain to the groups' mean. The spine chains aim 7 ps (SS) and 5 ps (FF)
 after the partitions' mean, since the placement's estimate puts the
-partition pins earlier against the spine than routing does. Up to the
-fourth run they aimed 15 and 10 ps after it, which left the spine
-registers' mean 7.9 ps (SS) and 5.2 ps (FF) after the partitions' in
-sign-off; the flat design's mean, which the port budgets count from, is
-mostly the partitions'. Below one chain stage (about 34 ps at SS), the
+partition pins earlier against the spine than routing does. The flat
+design's mean, which the port budgets count from, is mostly the
+partitions'. Below one chain stage (about 34 ps at SS), the
 last stage of each spine chain then takes the LVT buffer, from ``BUFx4f``
 to ``BUFx24``, alone or behind one ``BUFx2`` or ``BUFx4f``, that brings its
 registers' mean nearest that aim at both corners without more than 60 ps
@@ -524,8 +530,7 @@ of slew at SS at the pins that it drives. The flow builds all of this by
 script from the floorplan, finding every object by query.
 
 The placement's and global route's estimates miss the clock nets' slew
-badly (24.7 ps at SS against 123.6 ps at TT after routing at one aligner
-entry of the third run), and the flow's two-corner timing passes no clock
+badly, and the flow's two-corner timing passes no clock
 edge through a gate whose enable is not known. So the routed ECO stage
 times the top's clock cells once more, at TT with the gates' clock arcs
 unconditional and the flow's own extraction, as sign-off does: each clock
@@ -579,49 +584,10 @@ port             setup at SS                            hold at FF
 ``fft_tready``   1000 - 450 - 30 - 45 = 475 ps          10 + 30 = 40 ps of path
 ===============  =====================================  =========================
 
-The 30 ps is the setup uncertainty and the 10 ps the hold uncertainty. The
-first top layout, with about 800 ps of latency, lost 80 ps here. Between
-stagger groups the paths share only the trunk centre, and between the
-spine and its partitions only the group root, so the same rule sets the
-hold need of register-to-register paths: about 35 ps at FF between groups,
-against about 40 ps at release 1.0's latency.
-
-Against the run: on the fourth layout of this distribution (run
-top-shallow, fourth run; clock report on sign-off's netlist and
-parasitics) the capture-mean target is met (5.1 ps at SS, 4.6 ps at FF),
-the skew target in groups 0 to 2 (35.2, 35.6 and 37.5 ps) and the
-transition target on every pin of the top's own trees (at most 59.7 ps at
-TT). Missed there: the partition pins (273.9 ps at SS: the port net's
-46 ps and one partition chain stage), skew in group 3 (48.5 ps: the
-output banks, whose gates the routed ECO stage made stronger after the
-chains were set), the port paths (30.7 ps at SS, after the same stage
-split a tree root; 18.5 ps before it), and the transition target at four
-leaf buffers of the partition's own tree (64.2 ps), which stays as
-released. On the sixth layout, with every gate behind its own buffer and
-beside it, the region feeds and the test-trunk repeaters (run
-top-shallow, sixth run; clock report on the detailed-routed database,
-before the ECO stage), the port paths (13.8 ps at SS, 10.7 ps at FF),
-the capture means (8.6 and 4.5 ps) and the transition target on the
-top's trees (56.4 ps) are met, and skew is 43.6, 35.9, 37.7 and 39.3 ps
-in groups 0 to 3 in func (43.6, 40.7, 37.7, 39.3 ps in the test modes);
-the partition pins read 289.1 ps, with two partition chain stages. The
-causes are in that record. On that run's final layout, the layout of
-release 1.1 (clock report on sign-off's netlist and parasitics of the
-release build, run make-signoff, fourth run), the partition pins read
-288.6 ps at SS, skew 43.4, 35.8, 36.9 and 38.4 ps in groups 0 to 3 in func
-(43.3, 40.6, 36.9 and 38.3 ps in the test modes), the port paths 15.7 and
-11.7 ps, the capture means 8.9 and 4.4 ps apart, and the top's trees at
-most 58.4 ps of slew at TT. The mean register arrival is 483.6 ps at SS
-and 307.7 to 312.8 ps at FF by group, against the 450 and 300 ps that the
-windows above are planned for: setup at SS loses about 3 ps more than
-planned, and the hold need grows by about 1 ps, which the port budgets'
-margins cover (sign-off: func setup +14.3 ps at SS, hold +3.0 ps at FF).
-
-Release 1.0 (flow variant ``clocked``) placed the trunks at the spine's
-middle with a repeater every 60 um, fed the partitions through two
-``BUFx12`` stages below the root, built the leaves with ``BUFx12`` in
-clusters of 16 within 30 um, and gave every gate (``ICGx1``) a tree of its
-own.
+The 30 ps is the setup uncertainty and the 10 ps the hold uncertainty.
+Between stagger groups the paths share only the trunk centre, and between
+the spine and its partitions only the group root, so the same rule sets the
+hold need of register-to-register paths, about 35 ps at FF between groups.
 
 Timing budgets
 --------------
@@ -641,20 +607,12 @@ aligner
 Sizes
 -----
 
-The plan put the partition at 24,000 cells and the top at 14,000, about
-206,000 cells and 40 SRAMs in all. The first synthesis of the partition, at
-three MAC lanes, gave 46,272 cells (5,400 a lane), so ``MAC_LANES`` was set
-to 2, the count nearest the plan that still meets the throughput goal. At
-two lanes the partition synthesizes to about 40,400 cells and the top to
-about 26,200, about 349,000 cells in all, and these figures replace the
-plan's. The overrun is spread over every unit: ASAP7's flops have no enable,
-so each held register costs a multiplexer a bit, and the solver, sequencer
-and ingest buffer hold more state than the plan counted. Nothing was cut or
-padded to reach a size. The SRAM area of a partition is 3 x 16.72 x 84 + 2 x
-16.72 x 42 = 5,618 um2. The outline chosen at RTL freeze is given in the
-implementation notes.
+``MAC_LANES`` is 2, which meets the throughput goal. A lane costs about
+5,400 cells. At two lanes the partition synthesizes to about 40,400 cells
+and the top to about 26,200, about 349,000 cells and 40 SRAMs in all.
+The SRAM area of a partition is 3 x 16.72 x 84 + 2 x 16.72 x 42 =
+5,618 um2. The outlines of both levels are given in the FRESHET-CE
+integration notes.
 
-The RTL is frozen at commit 1153df9, whose last change was the output
-buffer's read pointer and ``eq_tready`` select (the first layout of the top
-called for it). After freeze, an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+The RTL is frozen. A change to it needs a reason from a report, a review
+or a failing test, named in its commit.

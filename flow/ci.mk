@@ -29,12 +29,8 @@ test-model:
 	python3 model/make_cases.py --check
 	cd model && python3 test_model.py
 
-# the ECO's RTL is the one handed off, so it takes coverage and mutants;
-# release 1.1's top keeps its lock, design and bench
-test-function-top: eco-sources
-	signoff run signoff/freshet_top_eco1.toml --only lock,design,bench,coverage,mutants \
-		-j $(SIGNOFF_CORES) --out build/signoff/ci_eco1_function
-	signoff run signoff/freshet_top.toml --only lock,design,bench \
+test-function-top:
+	signoff run signoff/freshet_top.toml --only lock,design,bench,coverage,mutants \
 		-j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
 
 test-function-partition:

@@ -11,19 +11,16 @@ SIGNOFF_CHECK_VARIANTS = PARTITION_VARIANT=$(SIGNOFF_VARIANT) TOP_VARIANT=$(SIGN
 
 .PHONY: signoff signoff-partition signoff-top signoff-checks \
 	signoff-partition-build signoff-partition-run signoff-top-run \
-	signoff-checks-layout signoff-checks-signed \
-	signoff-eco-build signoff-eco-run signoff-eco-checks-layout signoff-eco-checks-signed
+	signoff-checks-layout signoff-checks-signed
 
 # a level that fails still lets the next one run, and the target fails;
 # a level passes only on SIGNOFF PASS, since signoff run exits with 0 on
 # SIGNOFF OPEN too (run make-signoff).
 # Order: the partition's flow and views beside the slot-start check on the
-# patched RTL; then the partition's sign-off beside release 1.1's top
-# flow; then release 1.1's top sign-off beside the ECO (synthesis, edits,
-# reroute, finish); then the ECO's sign-off beside the own checks that
-# read only its layout; then the checks that read the ECO's sign-off
-# netlist and parasitics (flat timing, clock report, IR budget). The own
-# checks run on the ECO's layout, the top that release 1.2 hands off.
+# RTL; then the partition's sign-off beside the top's flow; then the top's
+# sign-off beside the own checks that read only the layouts; then the
+# checks that read the top's sign-off netlist and parasitics (flat timing,
+# clock report, IR budget).
 signoff:
 	mkdir -p build; \
 	$(MAKE) check-slot-start > build/slot_start_rtl.log 2>&1 & sweep=$$!; \
@@ -31,16 +28,13 @@ signoff:
 	$(MAKE) signoff-partition-run SIGNOFF_JOBS=$(SIGNOFF_PARTITION_JOBS) & run=$$!; \
 	$(MAKE) FLOW_VARIANT=$(SIGNOFF_TOP_VARIANT) top; top=$$?; \
 	wait $$run; partition=$$?; test $$built = 0 || partition=$$built; \
-	if test $$top = 0; then $(MAKE) signoff-top-run SIGNOFF_JOBS=$(SIGNOFF_PARTITION_JOBS) & release=$$!; else release=; fi; \
-	eco=1; if test $$top = 0; then $(MAKE) signoff-eco-build; eco=$$?; fi; \
-	if test -n "$$release"; then wait $$release; top=$$?; fi; \
-	$(MAKE) signoff-eco-checks-layout & layout=$$!; \
-	if test $$eco = 0; then $(MAKE) signoff-eco-run; eco=$$?; fi; \
-	$(MAKE) signoff-eco-checks-signed; signed=$$?; \
+	$(MAKE) signoff-checks-layout & layout=$$!; \
+	if test $$top = 0; then $(MAKE) signoff-top-run; top=$$?; fi; \
+	$(MAKE) signoff-checks-signed; signed=$$?; \
 	wait $$layout; checks=$$?; test $$signed = 0 || checks=$$signed; \
 	wait $$sweep; slot=$$?; cat build/slot_start_rtl.log; \
-	echo "make signoff: partition $$partition, top $$top, eco $$eco, own checks $$checks, slot-start check $$slot (0 is a pass)"; \
-	test "$$partition$$top$$eco$$checks$$slot" = 00000
+	echo "make signoff: partition $$partition, top $$top, own checks $$checks, slot-start check $$slot (0 is a pass)"; \
+	test "$$partition$$top$$checks$$slot" = 0000
 
 signoff-partition: signoff-partition-build
 	$(MAKE) signoff-partition-run
@@ -80,35 +74,8 @@ signoff-checks:
 # parasitics (build/signoff/freshet_top)
 signoff-checks-layout:
 	$(MAKE) -k $(SIGNOFF_CHECK_VARIANTS) check-vt-share check-scan check-scan-shift-partition \
-		check-scan-shift-top check-four-state check-well-taps check-pilots check-bist-netlist
+		check-scan-shift-top check-four-state check-well-taps check-pilots check-bist-netlist \
+		check-slot-start-netlist
 
 signoff-checks-signed:
 	$(MAKE) -k $(SIGNOFF_CHECK_VARIANTS) check-flat-timing check-clock-report check-ir-budget
-
-# release 1.2: the ECO on release 1.1's final top, its sign-off and the
-# own checks on its layout
-SIGNOFF_ECO_VARIANTS = PARTITION_VARIANT=$(SIGNOFF_VARIANT) TOP_VARIANT=$(ECO_NAME)
-SIGNOFF_ECO_TOP = $(CURDIR)/build/signoff/freshet_top_eco1
-
-signoff-eco-build:
-	$(MAKE) eco-synth
-	$(MAKE) eco-route
-	$(MAKE) eco-finish
-
-signoff-eco-run:
-	mkdir -p build/signoff
-	signoff run signoff/freshet_top_eco1.toml -j $(SIGNOFF_JOBS) --record \
-		> build/signoff/eco1.verdict 2>&1; status=$$?; cat build/signoff/eco1.verdict; \
-		test $$status = 0 && grep -q '^SIGNOFF PASS' build/signoff/eco1.verdict
-
-signoff-eco-checks-layout:
-	$(MAKE) -k $(SIGNOFF_ECO_VARIANTS) check-vt-share check-scan check-scan-shift-partition \
-		check-scan-shift-top check-four-state check-well-taps check-pilots-eco check-bist-netlist \
-		check-slot-start-netlist
-
-# release 1.1's open clock targets may not get worse on the ECO's layout
-ECO_CLOCK_CEILINGS = --ceiling partition_pins=288.6 --ceiling skew=43.4 --ceiling slew_partition=64.2
-
-signoff-eco-checks-signed:
-	$(MAKE) -k $(SIGNOFF_ECO_VARIANTS) SIGNOFF_TOP_DIR=$(SIGNOFF_ECO_TOP) CLOCK_REPORT_OPTIONS="$(ECO_CLOCK_CEILINGS)" \
-		check-flat-timing check-clock-report check-ir-budget

@@ -34,12 +34,14 @@ top-floorplan:
 top-place:
 	$(TOP_ORFS) place
 
-# Hold misses of all three modes get delay cells as far as func setup
-# allows, each test mode judged in a session with only the fast corner,
+# Hold misses of all three modes, and of the test-control chain's load
+# (constraints/freshet_top_load.sdc, judged with the clock gates' arcs open,
+# since its sampling gate's test enable is held at 1), get delay cells as
+# far as func setup allows, each test mode judged in a session with only the fast corner,
 # since with both loaded the generated group clocks take the slow corner's
 # latency up to their gates at the fast one.
 TOP_HOLD = ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_STEP_FAST=11 ECO_STEP_SLOW=30 ECO_MAX_CELLS=500
-TOP_HOLD_NEEDS = $(TOP_RESULTS)/hold_shift.needs $(TOP_RESULTS)/hold_capture.needs
+TOP_HOLD_NEEDS = $(TOP_RESULTS)/hold_shift.needs $(TOP_RESULTS)/hold_capture.needs $(TOP_RESULTS)/hold_load.needs
 
 # Paths from an input port get 35 ps more. With the south-edge port nets
 # judged on M7 (flow/top/hold_needs.tcl), the scan_in[176] hold path read
@@ -55,9 +57,10 @@ top-cts:
 # unless given)
 ECO_TARGET ?= $(ECO_SOURCE)
 top-hold:
-	for mode in shift capture; do \
+	for mode in shift capture load; do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/hold_needs.tcl RUN_LOG_NAME_STEM=$(ECO_STEP)_hold_needs_$$mode \
-			CORNERS=fast ECO_SOURCE=$(ECO_SOURCE) ECO_MODE=$$mode ECO_NEEDS=$(TOP_RESULTS)/hold_$$mode.needs || exit 1; \
+			CORNERS=fast ECO_SOURCE=$(ECO_SOURCE) ECO_MODE=$$mode ECO_NEEDS=$(TOP_RESULTS)/hold_$$mode.needs \
+			$$(test $$mode = load && echo ECO_OPEN_GATES=1) || exit 1; \
 	done
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/hold_eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEP)_hold_eco \
 		ECO_SOURCE=$(ECO_SOURCE) ECO_TARGET=$(ECO_TARGET) ECO_NEEDS="$(TOP_HOLD_NEEDS)" $(TOP_HOLD)

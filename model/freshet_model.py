@@ -12,7 +12,7 @@ QUADS = 159
 STREAMS = 8
 PORTS = 2
 GRID_WORDS = 636
-SLOTS_PER_FRAME = 20
+SLOTS_PER_FRAME = 10
 
 # word widths
 SAMPLE_BITS = 12
@@ -112,7 +112,7 @@ def dmrs_c_init(slot_number, symbol, n_id, n_scid):
 
 
 def crs_c_init(slot_number, symbol, n_cell):
-    lte_slot = 2 * (slot_number % 10) + (1 if symbol >= 7 else 0)
+    lte_slot = 2 * (slot_number % SLOTS_PER_FRAME) + (1 if symbol >= 7 else 0)
     lte_symbol = symbol % 7
     value = (1 << 10) * (7 * (lte_slot + 1) + lte_symbol + 1) * (2 * n_cell + 1)
     value += 2 * n_cell + 1
@@ -244,8 +244,10 @@ def check_operand(value, bits=SAMPLE_BITS):
 
 # ingest
 
-def ingest_symbol(samples, pilot_dmrs, pilot_crs, symbol, setup):
+def ingest_symbol(samples, pilot_dmrs, pilot_crs, symbol, setup, coverage=None):
     """z, r, g and crs of every DMRS tone of one symbol."""
+    if coverage is None:
+        coverage = collections.Counter()
     pilot_free = []
     crs_obs = []
     codes = []
@@ -255,14 +257,16 @@ def ingest_symbol(samples, pilot_dmrs, pilot_crs, symbol, setup):
         y_i, y_q = samples[k]
         d_i = 1 - 2 * (pilot_dmrs[k] & 1)
         d_q = 1 - 2 * ((pilot_dmrs[k] >> 1) & 1)
-        pilot_free.append((wrap(y_i * d_i + y_q * d_q, PILOT_FREE_BITS),
-                           wrap(y_q * d_i - y_i * d_q, PILOT_FREE_BITS)))
+        sums = (y_i * d_i + y_q * d_q, y_q * d_i - y_i * d_q)
+        pilot_free.append(tuple(saturate(value, PILOT_FREE_BITS) for value in sums))
+        coverage["sat13 z"] += pilot_free[-1] != sums
 
         if setup.carries_crs(symbol, k):
             q_i = 1 - 2 * (pilot_crs[k] & 1)
             q_q = 1 - 2 * ((pilot_crs[k] >> 1) & 1)
-            crs_obs.append((wrap(y_i * q_i + y_q * q_q, PILOT_FREE_BITS),
-                            wrap(y_q * q_i - y_i * q_q, PILOT_FREE_BITS)))
+            sums = (y_i * q_i + y_q * q_q, y_q * q_i - y_i * q_q)
+            crs_obs.append(tuple(saturate(value, PILOT_FREE_BITS) for value in sums))
+            coverage["sat13 r"] += crs_obs[-1] != sums
             if d_i * q_i == d_q * q_q:
                 codes.append((d_i * q_i, 0))
             else:
@@ -403,7 +407,7 @@ def fit_slot(samples, pilot_dmrs, pilot_crs, setup, table, coverage):
         coverage["lambda_h clamp"] += 1
     for s, symbol in enumerate(setup.dmrs_symbols()):
         pilot_free, crs_obs, codes, flags = ingest_symbol(
-            samples[symbol], pilot_dmrs[symbol], pilot_crs[symbol], symbol, setup)
+            samples[symbol], pilot_dmrs[symbol], pilot_crs[symbol], symbol, setup, coverage)
         despread_obs = despread(pilot_free)
         for m in range(DMRS_TONES):
             prior_word = table_word(table, prior_address(m >> 2))
@@ -474,6 +478,7 @@ class Freshet:
 
     def start_slot(self):
         slot_number = self.next_slot
+        # a written number of 10 to 31 counts on to 31 and wraps to 0, as the slot counter does
         self.next_slot = 0 if slot_number == SLOTS_PER_FRAME - 1 else (slot_number + 1) & 31
         return slot_number, Setup(self.registers)
 

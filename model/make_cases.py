@@ -64,22 +64,30 @@ read by it.
 case                  contents
 ====================  ====================================================================
 default               reset configuration, taps of class 0 and the CRS priors, slots 0
-                      and 1
+                      and 1. Slot 0 holds the full-scale sample (-2,048, -2,048) on
+                      every stream at two tones: tone 604 of symbol 2, whose DMRS has
+                      dI = -1, and tone 612 of symbol 11, whose CRS has qI = -1 and
+                      whose DMRS has dI = +1. Pilot removal at the first and CRS
+                      extraction at the second each give a sum of +4,096, which
+                      saturates to +4,095.
 config                every configurable field away from its reset value (DMRS in
                       symbols 3 and 13, CRS in both, lambda_h of 8, tap class 6) for
-                      slot 17, then new values of every field written during slot 17
+                      slot 7, then new values of every field written during slot 7
                       (DMRS in symbols 1 and 9, CRS of phase 0 from tone 0 to tone
                       1,269, lambda_h of 1,792, tap class 2, slot number 4) for the
                       second slot
 reset_crs             DMRS in symbols 0 and 7, CRS_CELL and CRS_TONES left at their
                       reset values, so both DMRS symbols carry CRS only through the
-                      reset mask, lambda_h of 3,900, tap class 5, slot 19 alone
-slot_length           reset configuration, slots 0 to 6, of which slot 1 ends 500 beats
-                      into symbol 7, slot 3 runs 700 beats past symbol 13 (with symbol
-                      13's samples and no ``fft_tlast``) and slot 5 ends 301 beats into
-                      symbol 2. A slot that held both DMRS symbols gives a whole slot of
-                      output beats, whose data is not compared, and a shorter one gives
-                      none. The pilots of these three slots are not compared.
+                      reset mask, lambda_h of 3,900, tap class 3, slot 9 alone
+slot_length           reset configuration with ``SLOT`` written to 8, and seven slots
+                      numbered 8, 9 and 0 to 4. The second slot ends 500 beats into
+                      symbol 7, the fourth runs 700 beats past symbol 13 (with symbol
+                      13's samples and no ``fft_tlast``) and the sixth ends 301 beats
+                      into symbol 2. A slot that held both DMRS symbols gives a whole
+                      slot of output beats, whose data is not compared, and a shorter
+                      one gives none. The pilots of these three slots are not
+                      compared. The third slot is regular and follows slot 9, so it
+                      is slot 0.
 slot_start_write      DMRS of N_ID 0x0123 in symbols 2 and 11 and one slot (slot 0),
                       which the bench plays seven times, then six DMRS writes,
                       alternately of N_ID 0x0456 with n_SCID 1 in symbols 3 and 12 and
@@ -90,7 +98,7 @@ slot_start_sweep      the writes of the slot-start sweep, which plays the slot o
                       slot_start_write: DMRS of N_ID 0x0123 in symbols 2 and 11, CRS
                       of cell 301, taps of classes 0 and 2 and slot number 6, then
                       one new value of DMRS, CRS_CELL, CRS_TONES and FIT and the slot
-                      numbers 7 and 19. Its signatures cover that configuration at
+                      numbers 4 and 9. Its signatures cover that configuration at
                       every slot number, each new value at slot numbers 5 and 6
                       and the reset values at slot numbers 0 and 1.
 bist                  signatures only
@@ -99,10 +107,13 @@ bist                  signatures only
 ``pilots.hex`` is written for config and slot_length, the cases that
 ``tb/pilot_check`` runs.
 
+Slot numbers run from 0 to 9, as at 15 kHz, and the count wraps from 9 to
+0. Every case writes ``SLOT`` only with numbers in that range.
+
 Each stream sees its own frequency-selective channel for ports 1000 and
 1001, neighbour-cell CRS with a channel of its own, two layers of QPSK or
 16QAM data and white noise. Samples are limited to 2,047 in magnitude, so I
-and Q are never both -2,048.
+and Q are both -2,048 only at the two full-scale tones of default's slot 0.
 
 ``python3 model/make_cases.py --recompute tests/cases/config`` recomputes the
 output of default, config or reset_crs from the case's register writes and
@@ -114,8 +125,9 @@ which helps to locate a mismatch in the fit.
 
 class Case:
     def __init__(self, name, seed, configuration, tap_classes, doppler_hz, snr_db,
-                 level, required, slots=2, later=(), pilots=False):
+                 level, required, slots=2, later=(), pilots=False, full_scale=False):
         self.name = name
+        self.full_scale = full_scale
         self.pilots = pilots
         self.slots = slots
         self.later = list(later)
@@ -132,14 +144,14 @@ COMMON_COVERAGE = ["no crs", "g +1+0j", "g -1+0j", "g +0+1j", "g +0-1j", "m2 cla
 
 CASE_LIST = [
     Case("default", seed=1001, configuration=[], tap_classes=[0], doppler_hz=80.0,
-         snr_db=27.0, level=540.0,
-         required=COMMON_COVERAGE + ["shift 9", "shift 10"]),
+         snr_db=27.0, level=540.0, full_scale=True,
+         required=COMMON_COVERAGE + ["shift 9", "shift 10", "sat13 z", "sat13 r"]),
     Case("config", seed=2002,
          configuration=[
              (model.DMRS, (0x1234 << 16) | (1 << 8) | (13 << 4) | 3),
              (model.CRS_CELL, (0x2089 << 16) | 301),
              (model.CRS_TONES, (1200 << 16) | (40 << 4) | 2),
-             (model.SLOT, 17),
+             (model.SLOT, 7),
              (model.FIT, (6 << 16) | 8),
          ],
          later=[
@@ -156,7 +168,7 @@ CASE_LIST = [
     Case("reset_crs", seed=3003,
          configuration=[
              (model.DMRS, (0x0BAD << 16) | (7 << 4) | 0),
-             (model.SLOT, 19),
+             (model.SLOT, 9),
              (model.FIT, (3 << 16) | 3900),
          ],
          tap_classes=[3], doppler_hz=300.0, snr_db=30.0, level=540.0, slots=1,
@@ -327,6 +339,29 @@ def slot_samples(rng, case, setup, slot_index, slot_number, carriers, statistics
     return samples
 
 
+# full-scale samples y = (-2048, -2048) on every stream, at a DMRS tone of symbol A whose pilot
+# has dI = -1 and at a CRS tone of symbol B whose CRS has qI = -1 and whose pilot has dI = +1.
+# each gives a sum of +4096, which saturates to +4095, at pilot removal alone or at CRS
+# extraction alone
+FULL_SCALE_FROM = 600
+
+
+def full_scale_tones(setup, slot_number):
+    pilot_dmrs, pilot_crs = model.slot_pilots(setup, slot_number)
+    symbol_a, symbol_b = setup.dmrs_symbols()
+    dmrs = next(k for k in range(FULL_SCALE_FROM, model.TONES, 2)
+                if pilot_dmrs[symbol_a][k] & 1 and not setup.carries_crs(symbol_a, k))
+    crs = next(k for k in range(FULL_SCALE_FROM, model.TONES, 2)
+               if setup.carries_crs(symbol_b, k) and pilot_crs[symbol_b][k] & 1 and not pilot_dmrs[symbol_b][k] & 1)
+    return [(symbol_a, dmrs), (symbol_b, crs)]
+
+
+def place_full_scale(samples, setup, slot_number):
+    for symbol, k in full_scale_tones(setup, slot_number):
+        for stream in samples:
+            stream[symbol][k] = (-FULL_SCALE - 1, -FULL_SCALE - 1)
+
+
 def quantize(value, statistics):
     sample = round(value)
     if abs(sample) > FULL_SCALE:
@@ -391,7 +426,10 @@ def make_case(case, folder):
     statistics = {"samples": 0, "clipped": 0}
     beats = []
     for slot_index, (slot_number, setup) in enumerate(slots):
-        beats += slot_beats(slot_samples(rng, case, setup, slot_index, slot_number, carriers, statistics))
+        samples = slot_samples(rng, case, setup, slot_index, slot_number, carriers, statistics)
+        if case.full_scale and slot_index == 0:
+            place_full_scale(samples, setup, slot_number)
+        beats += slot_beats(samples)
 
     block, output = run_model(leading, later, beats)
 
@@ -438,10 +476,13 @@ def write_case_files(folder, beats, output_lines, leading, later):
 SLOT_LENGTHS = [None, 7 * model.TONES + 500, None, model.SYMBOLS * model.TONES + 700, None,
                 2 * model.TONES + 301, None]
 
+# the third slot, a regular one, follows slot 9 and must be slot 0
+SLOT_LENGTH_FIRST = 8
+
 
 def make_slot_length(folder):
-    case = Case("slot_length", seed=4004, configuration=[], tap_classes=[0], doppler_hz=80.0,
-                snr_db=27.0, level=540.0, required=COMMON_COVERAGE, slots=len(SLOT_LENGTHS))
+    case = Case("slot_length", seed=4004, configuration=[(model.SLOT, SLOT_LENGTH_FIRST)], tap_classes=[0],
+                doppler_hz=80.0, snr_db=27.0, level=540.0, required=COMMON_COVERAGE, slots=len(SLOT_LENGTHS))
     rng = random.Random(case.seed)
     block = model.Freshet()
     priors = draw_priors(rng)
@@ -535,13 +576,16 @@ SWEEP_CONFIGURATION = [
     (model.FIT, (0 << 16) | 256),
     (model.SLOT, SWEEP_NUMBER),
 ]
+# SLOT alternates between 4 and 9 in its own sweep. A trial slot that misses its write gets
+# the number written for the trial before, or one or two past the number of the slot before
+# it, and neither is the number written for it under any condition
 SWEEP_LATER = [
     (model.DMRS, (0x0456 << 16) | (1 << 8) | (12 << 4) | 3),
     (model.CRS_CELL, (0x0805 << 16) | 77),
     (model.CRS_TONES, (1200 << 16) | (40 << 4) | 2),
     (model.FIT, (2 << 16) | 1792),
-    (model.SLOT, 7),
-    (model.SLOT, 19),
+    (model.SLOT, 4),
+    (model.SLOT, 9),
 ]
 SWEEP_OLD = 0
 SWEEP_RESET = 5

@@ -79,6 +79,16 @@ class Ingest(unittest.TestCase):
                 self.assertEqual(codes[18], (int(g.real), int(g.imag)))
                 self.assertEqual(codes[19], (0, 0))
 
+    def test_full_scale_saturates(self):
+        setup = model.Setup(dict(model.RESET_VALUES))
+        samples = [(-2048, -2048)] * model.TONES
+        removed = {0: (-4096, 0), 1: (0, 4095), 2: (0, -4096), 3: (4095, 0)}
+        for dmrs_bits, crs_bits in ((1, 3), (3, 1), (0, 2), (2, 0)):
+            pilot_free, crs_obs, _, _ = model.ingest_symbol(
+                samples, [dmrs_bits] * model.TONES, [crs_bits] * model.TONES, 11, setup)
+            self.assertEqual(pilot_free[18], removed[dmrs_bits])
+            self.assertEqual(crs_obs[18], removed[crs_bits])
+
 
 class Fit(unittest.TestCase):
 
@@ -182,8 +192,10 @@ class Layout(unittest.TestCase):
         block.write(model.TABLE_HI, 0x01234567)
         self.assertEqual(block.table[511], 0x0123456789ABCDEF)
         self.assertEqual(block.registers[model.TABLE_ADDR], 0)
-        block.write(model.SLOT, 19)
-        self.assertEqual([block.start_slot()[0] for _ in range(3)], [19, 0, 1])
+        block.write(model.SLOT, 8)
+        self.assertEqual([block.start_slot()[0] for _ in range(4)], [8, 9, 0, 1])
+        block.write(model.SLOT, 30)
+        self.assertEqual([block.start_slot()[0] for _ in range(3)], [30, 31, 0])
 
 
 class FaultyMemory(model.GoodMemory):

@@ -10,6 +10,7 @@ module core_registers
   output logic                        acknowledge,
   output logic [31:0]                 acknowledge_data,
   input  logic                        slot_start,
+  output logic                        config_stall,
   output logic                        stream_enable,
   output logic [3:0]                  symbol_a,
   output logic [3:0]                  symbol_b,
@@ -74,6 +75,9 @@ module core_registers
   logic [31:0]           table_low;
   logic [31:0]           table_high;
   logic [31:0]           read_value;
+  logic                  slot_write;
+  logic [1:0]            stall_age;
+  logic [1:0]            slot_write_age;
 
   synchronizer #(
     .STAGES (2)
@@ -136,7 +140,7 @@ module core_registers
           end
         end
 
-        default: begin
+        default: begin : unused_state
           state <= IDLE;
           acknowledge <= 1'b0;
         end
@@ -209,14 +213,38 @@ module core_registers
     end
   end
 
+  // slot-start stall
+  // a per-slot write in cycle w reaches the generators' start registers for a slot start
+  // popped at w + 4 and the partitions' pending copies for one popped at w + 2. the stall
+  // holds the ingress in w + 2 and w + 3, so every slot start takes the write in both or in
+  // neither: w <= x - 2 gives the slot popped in x the new value, w >= x - 1 the next slot.
+  assign slot_write = write && request_index == SLOT;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_age <= 2'd0;
+      slot_write_age <= 2'd0;
+    end else begin
+      stall_age <= {stall_age[0], write && (request_index == DMRS || request_index == CRS_CELL ||
+                                            request_index == CRS_TONES || request_index == SLOT ||
+                                            request_index == FIT)};
+      slot_write_age <= {slot_write_age[0], slot_write};
+    end
+  end
+
+  assign config_stall = |stall_age;
+
   // slot number
+  // slot_start follows the pop in x by a cycle. a SLOT write in x - 1 or x came after the
+  // generators sampled the number for that slot, so the written number is kept for the
+  // next slot rather than counted past.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_number <= 5'd0;
-    end else if (write && request_index == SLOT) begin
+    end else if (slot_write) begin
       slot_number <= request_data[4:0];
-    end else if (slot_start) begin
-      slot_number <= slot_number == 5'd19 ? 5'd0 : slot_number + 5'd1;
+    end else if (slot_start && slot_write_age == 2'd0) begin
+      slot_number <= slot_number == 5'd9 ? 5'd0 : slot_number + 5'd1;
     end
   end
 

@@ -33,6 +33,9 @@ module fft_ingress
   logic                  spare_clk;
   logic                  hold;
   logic                  after_last;
+  logic                  slot_pop;
+  logic                  slot_guard;
+  logic [1:0]            slot_gap;
 
   // input registers
   always_ff @(posedge clk) begin
@@ -82,9 +85,17 @@ module fft_ingress
   assign beat_slot_start = head[BEAT_WIDTH-1];
   assign beat_symbol_start = head[BEAT_WIDTH-1] || after_last;
 
-  // fft_tready looks one cycle ahead, since re_hold_any is the value that hold takes next.
-  // a beat accepted in cycle x therefore meets a pop in x whenever the skid is not empty,
-  // before it lands in x + 1, so two entries never overflow and no room term is needed.
+  // slot-start guard
+  // the generators take the slot number three cycles before a slot's first beat pops and
+  // its count lands two cycles after the pop, so a slot start holds the buffer for four
+  // cycles and a slot of four beats or fewer still gets the next number.
+  assign slot_pop = beat_valid && beat_slot_start;
+  assign slot_guard = slot_pop || slot_start || slot_gap != 2'b00;
+
+  // fft_tready looks one cycle ahead, since re_hold_any and the guard give the value that
+  // hold takes next. a beat accepted in cycle x therefore meets a pop in x whenever the
+  // skid is not empty, before it lands in x + 1, so two entries never overflow and no room
+  // term is needed.
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
@@ -93,6 +104,7 @@ module fft_ingress
       after_last <= 1'b0;
       fft_tready <= 1'b0;
       slot_start <= 1'b0;
+      slot_gap <= 2'b00;
     end else begin
       if (!head_valid || beat_valid) begin
         head_valid <= spare_valid || input_valid;
@@ -102,12 +114,13 @@ module fft_ingress
       end else if (!spare_valid) begin
         spare_valid <= spare_load;
       end
-      hold <= re_hold_any;
+      hold <= re_hold_any || slot_guard;
       if (beat_valid) begin
         after_last <= head[BEAT_WIDTH-2];
       end
-      fft_tready <= stream_enable && !bist_running && !re_hold_any;
-      slot_start <= beat_valid && beat_slot_start;
+      fft_tready <= stream_enable && !bist_running && !re_hold_any && !slot_guard;
+      slot_start <= slot_pop;
+      slot_gap <= {slot_gap[0], slot_start};
     end
   end
 

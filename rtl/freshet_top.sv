@@ -63,6 +63,7 @@ module freshet_top
   logic [31:0]                        acknowledge_data;
 
   logic                               slot_start;
+  logic                               config_stall;
   logic                               stream_enable;
   logic [3:0]                         symbol_a;
   logic [3:0]                         symbol_b;
@@ -192,6 +193,7 @@ module freshet_top
     .acknowledge      (acknowledge),
     .acknowledge_data (acknowledge_data),
     .slot_start       (slot_start),
+    .config_stall     (config_stall),
     .stream_enable    (stream_enable),
     .symbol_a         (symbol_a),
     .symbol_b         (symbol_b),
@@ -290,7 +292,7 @@ module freshet_top
     .fft_tready        (fft_tready),
     .stream_enable     (stream_enable),
     .bist_running      (bist_running),
-    .re_hold_any       (re_hold_any),
+    .re_hold_any       (re_hold_any || config_stall),
     .beat_valid        (beat_valid),
     .beat_data         (beat_data),
     .beat_slot_start   (beat_slot_start),

@@ -55,12 +55,19 @@ module ingest
     logic [23:0] sample;
   } tone_t;
 
+  // sat13(a * (negate_a ? -1 : 1) + b * (negate_b ? -1 : 1)): each term lies in -2047..2048,
+  // so the sum lies in -4094..4096 and only +4096 leaves 13 bits; it saturates to 4095
   function automatic logic [12:0] signed_sum(logic [11:0] a, logic negate_a, logic [11:0] b, logic negate_b);
-    logic [12:0] a_term;
-    logic [12:0] b_term;
-    a_term = {a[11], a} ^ {13{negate_a}};
-    b_term = {b[11], b} ^ {13{negate_b}};
-    return a_term + b_term + 13'(negate_a) + 13'(negate_b);
+    logic [13:0] a_term;
+    logic [13:0] b_term;
+    logic [13:0] sum;
+    a_term = {{2{a[11]}}, a} ^ {14{negate_a}};
+    b_term = {{2{b[11]}}, b} ^ {14{negate_b}};
+    sum = a_term + b_term + 14'(negate_a) + 14'(negate_b);
+    if (sum[13] != sum[12]) begin
+      return sum[13] ? 13'h1000 : 13'h0fff;
+    end
+    return sum[12:0];
   endfunction
 
   function automatic logic [13:0] despread(logic [12:0] even, logic [12:0] odd, logic subtract);

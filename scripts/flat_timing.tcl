@@ -1,4 +1,16 @@
-foreach library $::env(TIMING_LIBERTY) {
+set libraries $::env(TIMING_LIBERTY)
+
+# clock gates opened for the load
+# The load holds the sampling gate open by its test enable, and OpenSTA passes
+# no clock through the kit's gate condition (ENA) + (!ENA * SE) while ENA is
+# unknown, so the SEQ libraries are read from copies without it.
+if {$::env(TIMING_OPEN_GATES) ne ""} {
+  source [file join [file dirname [file dirname [file normalize [info script]]]] flow/top/open_gates.tcl]
+  lassign [open_gate_libs $libraries $::env(TIMING_OPEN_GATES)] libraries count
+  puts "figure open_gates $count"
+}
+
+foreach library $libraries {
   read_liberty $library
 }
 foreach netlist $::env(TIMING_NETLISTS) {
@@ -60,6 +72,31 @@ if {$::env(TIMING_SPLIT)} {
   }
   report_checks -path_delay max -group_path_count 3 -format end
   report_checks -path_delay min -group_path_count 3 -format end
+  report_checks -path_delay max -fields {slew cap input_pins} -digits 1
+  report_checks -path_delay min -fields {slew cap input_pins} -digits 1
+}
+
+# load endpoints, each with the start of its worst path
+if {$::env(TIMING_LOAD_PORT) ne ""} {
+  set pins [get_ports -quiet $::env(TIMING_LOAD_PORT)]
+  foreach pin [all_registers -data_pins] {
+    if {[string match u_test_control/*/D [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  foreach pin $pins {
+    foreach check {setup hold} side {max min} {
+      set ends [find_timing_paths -to $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends]} {
+        set end [lindex $ends 0]
+        puts "endpoint $check [get_full_name $pin] [expr {[$end slack] * 1e12}] [get_full_name [get_property $end startpoint]]"
+      } else {
+        puts "endpoint $check [get_full_name $pin] none -"
+      }
+    }
+  }
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay min -group_path_count 10 -format end
   report_checks -path_delay max -fields {slew cap input_pins} -digits 1
   report_checks -path_delay min -fields {slew cap input_pins} -digits 1
 }

@@ -74,16 +74,22 @@ module scan_shift_top;
         if (errors < 20) $display("MISMATCH test-control chain bit %0d", i);
         errors++;
       end
-      foreach (pulses[g]) begin
-        if (pulses[g] != 0) begin
-          $display("ERROR group %0d pulsed while the test-control chain shifted", g);
-          errors++;
-        end
-      end
     end
     scan_in[TEST_CHAIN] = 1'b0;
     scan_divider_enable = 1'b0;
   endtask
+
+  // no group pulse in the load
+  // The load's constraints stop the clock at the four group gates, which is
+  // right only while no group clock pulses with scan_divider_enable high.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_load_pulse
+    always @(posedge group_clock[g]) begin
+      if (scan_divider_enable) begin
+        $display("ERROR group %0d pulsed at %t with scan_divider_enable high", g, $realtime);
+        errors++;
+      end
+    end
+  end
 
   initial begin
     noise = {10{$urandom}};

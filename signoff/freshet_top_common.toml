@@ -45,7 +45,7 @@ output_ns = [0.0, 4.0]
 
 [[coverage.exclude]]
 module = "core_registers"
-text = ["default: begin"]
+text = ["default: begin : unused_state"]
 reason = "the crossing's state register never takes codes 5 to 7"
 
 # register crossing between hclk and core_clk (Interfaces, AHB-Lite register
