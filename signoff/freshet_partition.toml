@@ -79,6 +79,33 @@ files = [
 timescale = "1ns/1ps"
 plusargs = ["+test=slot_length"]
 
+# per-slot register writes close to slot starts (design review P8), on the
+# same bench
+[[extra_bench]]
+top = "freshet_tb"
+files = [
+  "rtl/clock_gate.sv",
+  "rtl/clock_mux.sv",
+  "rtl/synchronizer.sv",
+  "rtl/spine_data.sv",
+  "rtl/spine_control.sv",
+  "rtl/gold_jump.sv",
+  "rtl/dmrs_gold.sv",
+  "rtl/crs_gold.sv",
+  "rtl/fft_ingress.sv",
+  "rtl/re_fanout.sv",
+  "rtl/output_aligner.sv",
+  "rtl/test_control.sv",
+  "rtl/reset_control.sv",
+  "rtl/ahb_registers.sv",
+  "rtl/core_registers.sv",
+  "rtl/bist_controller.sv",
+  "rtl/freshet_top.sv",
+  "tb/freshet_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=slot_start_write"]
+
 # views/ holds the partition's committed views, made by make handoff-views;
 # make handoff-abstract rebuilds them from the final database
 [[rebuilt]]

@@ -100,3 +100,10 @@ top = "freshet_tb"
 files = ["tb/freshet_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=slot_length"]
+
+# per-slot register writes close to slot starts (design review P8)
+[[extra_bench]]
+top = "freshet_tb"
+files = ["tb/freshet_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=slot_start_write"]
