@@ -2,7 +2,7 @@
 PARTITION_VARIANT ?= $(PARTITION_FLOW_VARIANT)
 TOP_VARIANT ?= $(TOP_FLOW_VARIANT)
 CHECK_VARIANTS = --partition-variant $(PARTITION_VARIANT) --top-variant $(TOP_VARIANT)
-# the checks that read the top's sign-off run, which for the ECO is its own
+# the checks that read the top's sign-off run, from another folder if given
 SIGNOFF_TOP_DIR ?=
 SIGNOFF_TOP_OPTION = $(if $(SIGNOFF_TOP_DIR),--signoff-top $(SIGNOFF_TOP_DIR))
 CLOCK_REPORT_OPTIONS ?=

@@ -2,19 +2,19 @@ name,figure,value
 freshet_partition,bench_mac_lanes,2
 freshet_partition,bench_slot_cycles,53449
 freshet_partition,bench_slot_period,66201
-freshet_partition,cell_area_um2,5458.52
+freshet_partition,cell_area_um2,5483.23
 freshet_partition,core_area_um2,19340.8
 freshet_partition,die_area_um2,19948.7
 freshet_partition,die_aspect_ratio,1.19565
 freshet_partition,excepted_endpoints,0
 freshet_partition,exceptions,2
-freshet_partition,hold_slack_ns,0.003128
+freshet_partition,hold_slack_ns,0.004629
 freshet_partition,period_ns,1
-freshet_partition,power_mw,30.6559
-freshet_partition,setup_slack_ns,0.061757
-freshet_partition,synth_cells,40353
+freshet_partition,power_mw,30.637
+freshet_partition,setup_slack_ns,0.040692
+freshet_partition,synth_cells,40550
 freshet_partition,timed_endpoints,37208
-freshet_partition,wire_length_um,192907
+freshet_partition,wire_length_um,194046
 freshet_top,bench_mac_lanes,2
 freshet_top,bench_slot_cycles,53449
 freshet_top,bench_slot_period,66201
