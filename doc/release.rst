@@ -1,6 +1,82 @@
 FRESHET-CE releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 mends three faults of release 1.1 in the RTL and lays both
+levels out anew with release 1.1's flow variants (``clocked`` for the
+partition, ``shallow`` for the top).
+
+* Every per-slot register (``DMRS``, ``CRS_CELL``, ``CRS_TONES``, ``SLOT``
+  and ``FIT``) takes effect in full at exactly one slot start, in the
+  generators and in all eight partitions (FRESHET-CE specification,
+  section Configuration; design review, rows P8 and E1 to E6). Release
+  1.1 mixed two configurations in a slot when a write came a few cycles
+  before its first beat.
+* Pilot removal and CRS extraction saturate to 13 bits (specification,
+  section Ingest). Release 1.1 wrapped the sum of a full-scale sample with
+  dI = -1 or qI = -1 from +4,096 to -4,096 (design review, row F1).
+* The slot number wraps from 9 to 0, as at 15 kHz (interface
+  specification, section Per-slot registers). Release 1.1 counted to 19
+  (design review, row F2).
+
+The load of the test-control chain is timed in a mode of its own in the
+project's flat timing and repaired for hold by the top's flow, the IR
+budget takes every load of the workload at 1.25 times its power, the
+SRAMs included, and the top's coverage exclusion matches only the arm that
+its reason covers (design review, rows F3 to F5).
+
+The slot-start rule was first made as an ECO on release 1.1's final top
+(the slot-start configuration ECO document, run eco1). Its files stay in
+the tree and run at commit 2bf5024, and the present flow does not use
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - limit
+   * - partition setup, func, SS
+     - +61.8 ps
+     - +40.7 ps
+     - 0 ps
+   * - partition hold, every mode and corner
+     - +3.1 ps
+     - +4.6 ps
+     - 0 ps
+   * - partition power on the workload, TT
+     - 30.66 mW
+     - 30.64 mW
+     - no limit
+   * - partition wire
+     - 192,907 um
+     - 194,046 um
+     - no limit
+
+Release 1.2's partition figures are those of its whole sign-off run
+(run release-1.2), and its ``signoff run --release`` gave SIGNOFF
+PASS with 30 checks. The top is routed with 0 violations, and its routed
+ECO stage had not finished when the run stopped, so the top has no
+figures of release 1.2 yet and is not signed off.
+
+Open at release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* The top's routed ECO stage, finish, sign-off and own checks, the
+  hand-off, the scan map, the IR drop report and ``make signoff`` from a
+  clean checkout (run release-1.2). The FRESHET-CE integration notes mark
+  the figures that wait for this layout.
+* With the SRAMs at 1.25 times their power, the top's IR budget is
+  expected above its 2.0% share: release 1.1's layout would read at least
+  2.12% VDD by linear scaling of its own figures. It has not been run.
+* Three clock targets of release 1.1 stand open in signoff/pending.
+* Mutant survivors and uncovered points are listed in the testbench
+  notes. Known weaknesses P7 and P9 stand (design review).
+
 Release 1.1
 -----------
 

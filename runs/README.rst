@@ -288,3 +288,21 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 0
      - 0
      - 27 cells added
+   * - `release-1.2 <release-1.2.rst>`_ (partition)
+     - partition
+     - GDS and views; whole sign-off SIGNOFF PASS
+     - +40.7 (sign-off, func, SS)
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 5,483 (40,550 cells)
+   * - `release-1.2 <release-1.2.rst>`_ (top)
+     - top
+     - routed; routed ECO stage stopped in its detailed route
+     - +9.7 (flow, routed, before the ECO stage)
+     - n/a
+     - -3.2 (flow, before the ECO stage's 132 delay cells)
+     - 0
+     - 0
+     - n/a
