@@ -78,8 +78,8 @@ The routed ECO stage then read the routed database through extraction::
   hold_eco: 121 pins get delay chains of 132 cells
   hold_eco: wires of all 34522 routed signal nets cleared for the detailed route
 
-Its detailed route of every signal net was still in its first pass when
-the run was stopped at 00:40 UTC, so the top has no final database, no
+The stage, 1 h 24 min in, was still routing every signal net when
+the run was stopped at 00:58 UTC, so the top has no final database, no
 sign-off run and no own check on this layout yet. The load of the
 test-control chain meets hold by 20.0 ps at FF on the routed database,
 with the flow's extraction, before the ECO stage's delay cells.
@@ -90,3 +90,7 @@ shift, four-state, well taps, BIST on the netlist, the slot-start check
 on the final netlist, ``make handoff``, ``make scan-map``, ``make
 ir-report`` and the self-test's new load case. ``make signoff`` from a
 clean checkout has not run on release 1.2.
+
+CI's flow items on this tree pass: ``make test-flow-top`` (the top's
+synthesized netlist, early sign-off) and ``make test-flow-partition``
+(the partition through placement, floorplan check, early sign-off).
