@@ -1,8 +1,10 @@
 TOP_FLOW_VARIANT = $(or $(FLOW_VARIANT),$(RELEASE_TOP_VARIANT))
 TOP_WORK = $(CURDIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/freshet_top/$(TOP_FLOW_VARIANT)
-# results repeat only at one thread count
-TOP_CORES ?= 8
+# results repeat only at one thread count; 11 threads leave four cores to
+# the partition's sign-off, which runs beside the top's flow, and cut the
+# two detailed routes of the top (the router's and the routed ECO stage's)
+TOP_CORES ?= 11
 
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so
 # the list goes on the command line.
