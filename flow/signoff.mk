@@ -2,9 +2,9 @@
 # both levels to GDS, the partition's views for the top, the signoff
 # command on each level, then the project's own checks
 SIGNOFF_JOBS ?= 8
-# the partition's sign-off runs beside the top's flow (11 threads), which
+# the partition's sign-off runs beside the top's flow (12 threads), which
 # needs only the partition's views
-SIGNOFF_PARTITION_JOBS ?= 4
+SIGNOFF_PARTITION_JOBS ?= 3
 SIGNOFF_VARIANT = $(RELEASE_PARTITION_VARIANT)
 SIGNOFF_TOP_VARIANT = $(RELEASE_TOP_VARIANT)
 SIGNOFF_CHECK_VARIANTS = PARTITION_VARIANT=$(SIGNOFF_VARIANT) TOP_VARIANT=$(SIGNOFF_TOP_VARIANT)

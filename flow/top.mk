@@ -1,10 +1,10 @@
 TOP_FLOW_VARIANT = $(or $(FLOW_VARIANT),$(RELEASE_TOP_VARIANT))
 TOP_WORK = $(CURDIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/freshet_top/$(TOP_FLOW_VARIANT)
-# results repeat only at one thread count; 11 threads leave four cores to
+# results repeat only at one thread count; 12 threads leave three cores to
 # the partition's sign-off, which runs beside the top's flow, and cut the
 # two detailed routes of the top (the router's and the routed ECO stage's)
-TOP_CORES ?= 11
+TOP_CORES ?= 12
 
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so
 # the list goes on the command line.
@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-hold top-route top-eco top-finish top-bumps top-image top-timing
+.PHONY: top top-synth top-floorplan top-place top-cts top-hold top-hold-needs top-hold-eco top-route top-eco top-finish top-bumps top-image top-timing
 
 # the whole top, one step after the other
 top:
@@ -56,14 +56,21 @@ top-cts:
 	$(MAKE) top-hold ECO_SOURCE=4_cts ECO_STEP=4_4 ECO_PORT_MARGIN=35
 
 # hold repair across the modes, from ECO_SOURCE into ECO_TARGET (in place
-# unless given)
+# unless given); the three modes are judged side by side, each logged in
+# the flow's logs folder
 ECO_TARGET ?= $(ECO_SOURCE)
-top-hold:
-	for mode in shift capture load; do \
+top-hold: top-hold-needs
+	$(MAKE) top-hold-eco
+
+top-hold-needs:
+	pids=; for mode in shift capture load; do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/hold_needs.tcl RUN_LOG_NAME_STEM=$(ECO_STEP)_hold_needs_$$mode \
 			CORNERS=fast ECO_SOURCE=$(ECO_SOURCE) ECO_MODE=$$mode ECO_NEEDS=$(TOP_RESULTS)/hold_$$mode.needs \
-			$$(test $$mode = load && echo ECO_OPEN_GATES=1) || exit 1; \
-	done
+			$$(test $$mode = load && echo ECO_OPEN_GATES=1) > /dev/null & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status = 0
+
+top-hold-eco:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/hold_eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEP)_hold_eco \
 		ECO_SOURCE=$(ECO_SOURCE) ECO_TARGET=$(ECO_TARGET) ECO_NEEDS="$(TOP_HOLD_NEEDS)" $(TOP_HOLD)
 
@@ -90,11 +97,15 @@ top-hold:
 # repair (variant m7eco of run top-guided), its new nets were timed on
 # wire-load estimates (EST-0027), and setup ended at -72.6 ps with 75 slew
 # misses up to 0.65 ns.
+TOP_ECO_HOLD = ECO_SOURCE=5_3_fillcell ECO_TARGET=5_route ECO_STEP=5_4 HOLD_SLACK_MARGIN=3 ECO_PORT_MARGIN=15 \
+	ECO_SETUP_MARGIN=5 ECO_OUTPUT_MARGIN=12 ECO_OPEN_GATES=1 ECO_SLEW_MARGIN=10 ECO_SLEW_LIMIT=320 \
+	ECO_CLOCK_SWAPS=$(TOP_RESULTS)/clock_slew.swaps
 top-eco:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/clock_slew_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_slew \
-		ECO_SOURCE=5_3_fillcell ECO_CLOCK_SWAPS=$(TOP_RESULTS)/clock_slew.swaps
-	$(MAKE) top-hold ECO_SOURCE=5_3_fillcell ECO_TARGET=5_route ECO_STEP=5_4 HOLD_SLACK_MARGIN=3 ECO_PORT_MARGIN=15 ECO_SETUP_MARGIN=5 ECO_OUTPUT_MARGIN=12 ECO_OPEN_GATES=1 \
-		ECO_SLEW_MARGIN=10 ECO_SLEW_LIMIT=320 ECO_CLOCK_SWAPS=$(TOP_RESULTS)/clock_slew.swaps
+		ECO_SOURCE=5_3_fillcell ECO_CLOCK_SWAPS=$(TOP_RESULTS)/clock_slew.swaps > /dev/null & slew=$$!; \
+	$(MAKE) top-hold-needs $(TOP_ECO_HOLD); needs=$$?; \
+	wait $$slew && test $$needs = 0
+	$(MAKE) top-hold-eco $(TOP_ECO_HOLD)
 
 top-route:
 	$(TOP_ORFS) route

@@ -38,7 +38,9 @@ proc open_gate_corners {} {
   if {![info exists ::env(ECO_OPEN_GATES)] || !$::env(ECO_OPEN_GATES)} return
   foreach corner $::env(CORNERS) {
     set key [string toupper $corner]_LIB_FILES
-    lassign [open_gate_libs $::env($key) [file join $::env(RESULTS_DIR) open_gate_libs $corner]] ::env($key) count
+    set folder [file join $::env(RESULTS_DIR) open_gate_libs]
+    if {[info exists ::env(ECO_MODE)]} { set folder [file join $folder $::env(ECO_MODE)] }
+    lassign [open_gate_libs $::env($key) [file join $folder $corner]] ::env($key) count
     puts "open_gates: $count clock-gate conditions taken out of the $corner libraries"
   }
 }
