@@ -147,7 +147,7 @@ outputs the east half, each spread in the order of the partition port
 table, lowest bit first, from 2 um inside the corner to 4 um short of the
 middle. Inputs are 0.59 um apart on average and outputs 0.78 um. The x
 positions below are pin centres from the partition's west edge, read from
-the committed LEF (run partition-clocked).
+the committed LEF (run release-1.2).
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +490,7 @@ each chain's length from the measured arrivals at SS and FF.
      - (to be measured)
      - SS, TT, FF
      - (to be measured)
-   * - top, test_clk registers (``count[0]``, ``count[1]``, ``scan_enable_retimed``), mean and skew
+   * - top, test_clk registers (``count[0]``, ``count[1]``, ``se_retimed``), mean and skew
      - (to be measured)
      - SS, TT, FF
      - (to be measured)
