@@ -31,8 +31,10 @@ an AHB-Lite transfer (Interfaces of FRESHET-CE, section Where requests meet).
 Both levels of this hand-off are built from the RTL by ``make signoff``
 with the released variants, through each level's normal flow, its
 sign-off and the project's own checks. Sign-off's verdict on the top is
-(to be measured), and on the partition (to be measured). The verdicts of
-the own checks on the layouts are (to be measured).
+SIGNOFF PASS with 29 checks, and on the partition SIGNOFF PASS with 29
+checks. Of the own checks on the layouts, ``make check-clock-report`` and
+``make check-ir-budget`` fail and the other ten pass, so the design is not
+signed off (Known weaknesses, below).
 
 Every measured figure below names the run that it comes from. Positions
 and sizes without a run come from the flow's scripts. Pin positions are
@@ -51,7 +53,7 @@ folder with a ``SHA256SUMS`` file. ``make handoff-views`` copies the
 partition's LEF and Liberty into ``views/``, where they are committed. On
 the release build, the check of both folders' ``SHA256SUMS`` and the
 comparison of the partition's LEF and three Liberty files with ``views/``
-give (to be measured).
+give a match in all 19 sums and in all four views.
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +127,9 @@ and the partition's Liberty at the same corner, one corner a session. A flat
 analysis with both netlists and both SPEFs (the partition's once for each
 copy) is possible. Its port budgets then count from the register nearest the
 mean of all registers, partitions included, which on this layout lies
-(to be measured) after the top's own mean at SS. Flat, func setup at SS is
-(to be measured), and hold at FF (to be measured) in func and
-(to be measured) in capture. The project's flat timing also times the
+8.4 ps after the top's own mean at SS. Flat, func setup at SS is
++12.7 ps, and hold at FF +1.3 ps in func and
++0.1 ps in capture. The project's flat timing also times the
 load of the test-control chain (Clocks, below) as a fourth mode, load,
 from ``constraints/freshet_top_load.sdc``, and the top's flow repairs its
 hold. Sign-off and the package's constraints cover func, shift and capture
@@ -185,7 +187,7 @@ straps, and each net runs straight up M7 over its partition to its port
 buffer in the spine's first rows above the pin. The supply pins are the M9
 straps. Positions are pin centres from the die's south-west corner. The
 floorplan sets them, and they are read from the final layout of run
-top-shallow, sixth run, which has the same floorplan.
+top-shallow, sixth run, which has the floorplan of release 1.2's layout.
 
 .. list-table::
    :header-rows: 1
@@ -259,47 +261,47 @@ per rail. The top's share is taken at the partition pins, and the two add.
      - sum
      - run
    * - worst rail, workload
-     - (to be measured)
+     - 0.141% (0.987 mV, VSS)
      -
      -
-     - (to be measured)
+     - release-1.2
    * - VDD, workload
      -
-     - (to be measured)
+     - 1.84% (12.9 mV)
      -
-     - (to be measured)
+     - release-1.2
    * - VSS, workload
      -
-     - (to be measured)
+     - 1.53% (10.7 mV)
      -
-     - (to be measured)
+     - release-1.2
    * - VDD, 1.25 x workload
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
+     - 0.17% (1.20 mV)
+     - 2.13% (14.90 mV)
+     - 2.30% (16.10 mV)
+     - release-1.2
    * - VSS, 1.25 x workload
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
+     - 0.18% (1.23 mV)
+     - 1.93% (13.50 mV)
+     - 2.10% (14.73 mV)
+     - release-1.2
    * - VDD, shift (worst group)
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
+     - 0.17% (1.22 mV)
+     - 1.50% (10.50 mV)
+     - 1.67% (11.72 mV)
+     - release-1.2
    * - VSS, shift (worst group)
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
+     - 0.20% (1.43 mV)
+     - 1.35% (9.42 mV)
+     - 1.55% (10.85 mV)
+     - release-1.2
 
 The first three rows are sign-off's static analysis. The others are the
 project's ``ir_budget`` check. Its workload load is 1.25 times the
 workload power of every load, SRAMs included, where each
 ``fakeram_256x128`` draws 3.0 mW and each ``fakeram_256x64`` 1.5 mW before
 the factor. Its shift rows are the worst of the four groups' windows,
-which is group (to be measured).
+which is group 1.
 
 Power
 -----
@@ -314,24 +316,24 @@ Power
      - run
    * - func, workload, TT
      - partition
-     - (to be measured), of it SRAMs (to be measured)
-     - (to be measured)
+     - 30.6 mW, of it SRAMs 14.1 mW
+     - release-1.2
    * - func, workload, TT
      - top with eight partitions
-     - (to be measured), each partition (to be measured), the top's own cells (to be measured) (its clock network (to be measured))
-     - (to be measured)
+     - 258.93 mW, each partition 30.64 mW, the top's own cells 13.8 mW (its clock network 5.9 mW)
+     - release-1.2
    * - func, 1.25 x workload (IR load)
      - top with eight partitions
-     - (to be measured)
-     - (to be measured)
+     - 302.0 mW
+     - release-1.2
    * - shift, one group's 2.5 ns window
      - partition
-     - (to be measured) shifting, (to be measured) in another group's window
-     - (to be measured)
+     - 25.53 mW shifting, 1.29 mW in another group's window
+     - release-1.2
    * - shift, windows of groups 0 to 3
      - top with eight partitions
-     - (to be measured)
-     - (to be measured)
+     - 65.0, 60.3, 59.3 and 62.3 mW
+     - release-1.2
    * - capture, memory BIST, idle
      -
      - not estimated
@@ -427,7 +429,7 @@ group's clock gate, fed from the test_clk trunk through a repeater, its
 clock mux and a root ``BUFx24``. Each root feeds its two partition pins,
 through a partition chain of ``BUFx12`` stages where a spine chain is deeper
 than the partitions, and the spine through one chain for each region that
-holds registers of the group. The partition chain has (to be measured)
+holds registers of the group. The partition chain has two
 stages on this layout. The chains of one region share a feed buffer where
 there are several. The hclk
 registers take a chain of their own from group 1's tap, and the
@@ -443,73 +445,73 @@ each chain's length from the measured arrivals at SS and FF.
      - corner
      - run
    * - partition, ``core_clk`` pin to registers, mean (min to max), as the views give it
-     - (to be measured)
+     - 193.3 (182.5 to 210.8) ps, 147.2 (138.3 to 162.8) ps, 120.7 (112.7 to 135.1) ps
      - SS, TT, FF
-     - (to be measured)
+     - release-1.2
    * - partition, the Liberty views' ``min_clock_tree_path`` to ``max_clock_tree_path``, rising edge
-     - (to be measured)
+     - 178.9 to 223.9 ps, 135.7 to 172.3 ps, 110.8 to 142.4 ps
      - SS, TT, FF
-     - (to be measured)
+     - release-1.2
    * - partition, sign-off's register arrival, skew and clock-pin slew
-     - (to be measured)
+     - 215.5 ps, 28.3 ps, 18.2 ps
      - SS, SS, TT
-     - (to be measured)
+     - release-1.2
    * - partition, SRAM clock pins, worst slew
-     - (to be measured)
+     - 20.0 ps
      - TT
-     - (to be measured)
+     - release-1.2
    * - top, ``core_clk`` port to each of the eight partition clock pins
-     - (to be measured)
+     - 277.6 to 291.7 ps, 216.8 to 228.7 ps, 185.0 to 195.9 ps, latest at ``u_partition_4``
      - SS, TT, FF
-     - (to be measured)
+     - release-1.2
    * - top, ``core_clk`` port to the top's own registers, mean (sign-off)
-     - (to be measured)
+     - 473.9 ps, 366.8 ps, 309.7 ps
      - SS, TT, FF
-     - (to be measured)
+     - release-1.2
    * - top, registers on port paths, furthest from that mean (sign-off)
-     - (to be measured)
+     - 19.2 ps, 16.8 ps, 15.6 ps
      - SS, TT, FF
-     - (to be measured)
+     - release-1.2
    * - top, core_clk, mean register insertion of groups 0 to 3, partitions included
-     - (to be measured)
+     - 488.6, 480.7, 487.6, 474.0 ps; 377.7, 370.4, 374.5, 364.8 ps; 317.3, 309.9, 312.6, 305.5 ps
      - SS, TT, FF
-     - (to be measured)
+     - release-1.2
    * - top, core_clk, skew inside groups 0 to 3, earliest to latest register
-     - (to be measured)
+     - 38.0, 32.2, 43.3, 41.0 ps
      - TT
-     - (to be measured)
+     - release-1.2
    * - top, group test clocks in shift and capture, mean insertion of groups 0 to 3
-     - (to be measured)
+     - 543.8, 553.4, 551.3, 535.5 ps; 416.8, 422.0, 421.3, 410.0 ps; 347.4, 350.0, 350.3, 341.8 ps
      - SS, TT, FF
-     - (to be measured)
+     - release-1.2
    * - top, group test clocks in shift and capture, skew inside groups 0 to 3
-     - (to be measured)
+     - 38.0, 34.6, 43.3, 41.0 ps
      - TT
-     - (to be measured)
+     - release-1.2
    * - top, hclk registers, mean and skew
-     - (to be measured)
+     - 387.6 ps and 8.5 ps, 297.1 ps and 7.9 ps, 248.3 ps and 7.9 ps
      - SS, TT, FF
-     - (to be measured)
+     - release-1.2
    * - top, test_clk registers (``count[0]``, ``count[1]``, ``se_retimed``), mean and skew
-     - (to be measured)
+     - 568.0 ps and 0.1 ps, 426.5 ps and 0.1 ps, 348.4 ps and 0.1 ps
      - SS, TT, FF
-     - (to be measured)
+     - release-1.2
    * - top, ``se_sample`` register
-     - (to be measured)
+     - 566.6 ps, 424.1 ps, 345.4 ps
      - SS, TT, FF
-     - (to be measured)
+     - release-1.2
    * - top, register clock pins, worst slew
-     - (to be measured)
+     - 50.2 ps (``g_return[2].u_signature/out[24]$_DFF_P_/CLK``)
      - TT
-     - (to be measured)
+     - release-1.2
    * - top, other clock pins from each port's first buffer on, worst slew
-     - (to be measured)
+     - 70.1 ps (``clkbuf_leaf_0_clock_spine_2_2_chain_0_net/A``)
      - TT
-     - (to be measured)
+     - release-1.2
    * - partition tree in the flat design, worst slew
-     - (to be measured)
+     - 51.4 ps (``u_pilot_grid/u_grid0/u_macro_clock_leaf/A``)
      - TT
-     - (to be measured)
+     - release-1.2
 
 Sign-off's partition figures are timed with the func constraints, which put
 ``BUFx4_ASAP7_75t_R`` on every input, ``core_clk`` included, and the views
@@ -520,7 +522,7 @@ both netlists and both levels' parasitics and takes each register midway
 between its early and late arrival. A partition's clock pin is read at the input of its first
 tree buffer, because OpenSTA keeps no timing at a hierarchical pin.
 
-The latest partition pin, (to be measured), is reached at SS through these stages:
+The latest partition pin, ``u_partition_4``'s, is reached at SS through these stages:
 
 .. list-table::
    :header-rows: 1
@@ -531,22 +533,22 @@ The latest partition pin, (to be measured), is reached at SS through these stage
      - delay with wire
    * - port net (climb)
      - driver of the constraints
-     - (to be measured)
+     - 46.5 ps
    * - trunk (centre buffer, repeater, quarter buffer)
      - three ``BUFx24`` SLVT
-     - (to be measured)
+     - 130.9 ps
    * - the group's clock mux
      - two ``NAND2x2`` SLVT
-     - (to be measured)
+     - 25.1 ps
    * - group root
      - ``BUFx24`` SLVT
-     - (to be measured)
+     - 26.8 ps
    * - partition chain
-     - (to be measured) ``BUFx12`` LVT
-     - (to be measured)
+     - two ``BUFx12`` LVT
+     - 62.5 ps
    * - partition clock pin
      -
-     - (to be measured)
+     - 291.7 ps
 
 The far end of each clock port's net, at the first buffer about 160 um up,
 is set by the chip's driver on the pin, ``BUFx4_ASAP7_75t_R`` in the
@@ -563,27 +565,27 @@ constraints. The clock report lists it but does not judge it:
      - delay, SS, TT, FF
    * - ``core_clk``
      - ``clock_core_centre/A``
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
+     - 82.2, 51.3, 33.8 ps
+     - 101.3, 78.8, 69.4 ps
+     - 46.5, 34.2, 28.4 ps
    * - ``test_clk``
      - ``clock_test_centre/A``
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
+     - 82.0, 51.0, 33.6 ps
+     - 100.6, 77.9, 68.5 ps
+     - 46.5, 34.1, 28.3 ps
    * - ``hclk``
      - ``clock_hclk_entry/A``
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
+     - 68.2, 40.4, 23.8 ps
+     - 102.3, 86.5, 81.0 ps
+     - 44.0, 34.5, 30.4 ps
 
 The clock report also drives the clock ports with stronger buffers in
 turn, after its judged figures are taken. For ``core_clk`` it gives the
-figures below, and ``test_clk`` is within (to be measured) of them. The times start
+figures below, and ``test_clk`` is within 1.0 ps of them. The times start
 at the port, so the chip driver's own delay comes on top. With a
 ``BUFx16f_ASAP7_75t_R`` or stronger driver, the first buffer's output
-moves (to be measured) earlier at SS, which would bring the partition clock pins to
-(to be measured) at SS. The far end of ``hclk``, a longer net, reads (to be measured) at TT
+moves about 28 ps earlier at SS, which would bring the partition clock pins to
+about 264 ps at SS. The far end of ``hclk``, a longer net, reads 70 to 76 ps at TT
 with these drivers.
 
 .. list-table::
@@ -596,30 +598,30 @@ with these drivers.
      - first buffer output, SS
      - far-end slew, TT
    * - ``BUFx4_ASAP7_75t_R`` (the constraints')
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
+     - 101.3 ps
+     - 46.5 ps
+     - 83.0 ps
+     - 78.8 ps
    * - ``BUFx8_ASAP7_75t_R``
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
+     - 74.5 ps
+     - 31.4 ps
+     - 65.2 ps
+     - 64.4 ps
    * - ``BUFx12_ASAP7_75t_R``
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
+     - 67.0 ps
+     - 27.0 ps
+     - 59.9 ps
+     - 60.4 ps
    * - ``BUFx16f_ASAP7_75t_R``
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
+     - 61.7 ps
+     - 22.8 ps
+     - 55.0 ps
+     - 57.7 ps
    * - ``BUFx24_ASAP7_75t_R``
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
+     - 59.7 ps
+     - 21.1 ps
+     - 53.0 ps
+     - 56.4 ps
 
 Against the specification's clock targets:
 
@@ -635,49 +637,51 @@ Against the specification's clock targets:
    * - core_clk at the partition clock pins, after the port
      - SS
      - 250 ps
-     - (to be measured)
-     - (to be measured)
+     - 291.7 ps, missed
+     - release-1.2
    * - mean register arrival, partitions included
      - SS
      - 600 ps
-     - (to be measured)
-     - (to be measured)
+     - 482.2 ps, met
+     - release-1.2
    * - registers on port paths, from that mean
      - SS and FF
      - 20 ps
-     - (to be measured)
-     - (to be measured)
+     - 16.9 ps and 14.2 ps, met
+     - release-1.2
    * - skew inside a group, func
      - TT
      - 40 ps
-     - (to be measured)
-     - (to be measured)
+     - 32.2 to 43.3 ps, missed in groups 2 and 3
+     - release-1.2
    * - skew inside a group, shift and capture
      - TT
      - 40 ps
-     - (to be measured)
-     - (to be measured)
+     - 34.6 to 43.3 ps, missed in groups 2 and 3
+     - release-1.2
    * - group means in capture, from each other
      - SS and FF
      - 20 ps
-     - (to be measured)
-     - (to be measured)
+     - 17.9 ps and 8.5 ps, met
+     - release-1.2
    * - slew at every clock pin, the top's own
      - TT
      - 60 ps
-     - (to be measured)
-     - (to be measured)
+     - 70.1 ps, missed
+     - release-1.2
    * - slew at every clock pin, the partitions'
      - TT
      - 60 ps
-     - (to be measured)
-     - (to be measured)
+     - 51.4 ps, met
+     - release-1.2
 
-Sign-off's pending list holds three of these targets open
-(``clock_report_partition_pins``, ``clock_report_skew`` and
-``clock_report_slew``): core_clk at the partition clock pins, skew inside
-a group and slew at the partitions' clock pins. The clock report shows a
-miss of such a target as open and passes.
+Sign-off's pending list holds two of these targets open
+(``clock_report_partition_pins`` and ``clock_report_skew``), core_clk at
+the partition clock pins and skew inside a group, which three attempts
+have missed. The clock report shows a miss of such a target as open. The
+slew at the top's own clock pins is missed at one leaf buffer's input,
+below a ``BUFx24`` that drives other clock buffers. It is listed as
+``clock_report_top_slew``, and the clock report fails on it.
 
 The top's port budgets count from its own registers, so a chip that times
 the block from its ``core_clk`` port sees their mean insertion (Clock
@@ -863,7 +867,7 @@ send the compaction command, compact 16 steps and return the signatures.
      - source
    * - ``BIST_CYCLES``
      - 5,148
-     - bench run ``bist`` on the RTL, and the final netlists of both levels (to be measured)
+     - bench run ``bist`` on the RTL, and the final netlists of both levels in run release-1.2
    * - ``SIGNATURE0`` to ``SIGNATURE7``
      - 0x65730B7F each
      - the reference model, good memories
@@ -875,7 +879,7 @@ The own BIST check compares the eight signatures on the final netlists
 of both levels, and two fault runs (an address bit of partition 0's
 ``grid0`` stuck at 0, and every output of partition 5's ``cov1`` stuck at
 0) must change only the faulty partition's signature. On the released
-layouts it gives (to be measured). The power drawn during a run is not
+layouts it gives PASS at both levels, BIST_CYCLES 5,148 with all eight signatures matching, and each fault run changing only the faulty partition's signature. The power drawn during a run is not
 estimated.
 
 SRAM models
@@ -936,33 +940,36 @@ sign-off run:
      - TT setup / hold
      - FF setup / hold
    * - func
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
+     - +17.6 / +26.0 ps
+     - +105.9 / +13.0 ps
+     - +149.8 / +1.3 ps
    * - shift
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
+     - +1,144.6 / +26.0 ps
+     - +1,229.7 / +13.0 ps
+     - +1,275.5 / +1.3 ps
    * - capture
-     - (to be measured)
-     - (to be measured)
-     - (to be measured)
+     - +1,144.6 / +26.0 ps
+     - +1,229.7 / +13.0 ps
+     - +1,275.5 / +0.06 ps
 
 * The worst func hold path at FF and setup path at SS are
-  (to be measured), and the worst slew of a signal pin at SS is
-  (to be measured) against the 0.32 ns limit.
-* Sign-off's DRC deck runs on (to be measured) of the die's 2,016
+  ``g_carrier[1].u_dmrs_gold/next_c_init[23]`` into ``g_carrier[1].u_dmrs_gold/next_c_init[6]`` (+1.3 ps) and ``eq_tready`` into ``u_output_aligner/g_read[1].u_slice/out`` (+17.6 ps), and the worst slew of a signal pin at SS is
+  0.276 ns (``u_re_fanout/g_lane[6].u_beat/_060_/Y``) against the 0.32 ns limit.
+* Sign-off's DRC deck runs on 404 of the die's 2,016
   windows, and its LVS traces metal and vias to the cells' pins, since the
   kit has no LVS deck.
 * On the tester, a scan input's own board delay adds to the hold of its
   path.
-* Sign-off's pending list holds three of the specification's clock targets
-  open: core_clk at the partition clock pins, skew inside a group and slew
-  at the partitions' clock pins (Clock arrival, above). Between the
+* Sign-off's pending list holds two of the specification's clock targets
+  open, core_clk at the partition clock pins and skew inside a group
+  (Clock arrival, above). It also lists two misses of this layout, the
+  slew at one leaf buffer of the top's own tree (70.1 ps against 60 ps at
+  TT) and the top's share of the IR drop at 1.25 times the workload (2.13%
+  on VDD against 2.0%), on which the clock report and the IR budget fail. Between the
   ``core_clk`` port and the partition clock pins lie the port net's climb
   and the partition chain stages, which the tree step sets by the deepest
   spine chains. A stronger chip driver on the pin shortens the climb.
 * The slew and delay of the clock ports' own nets are left to the chip's
   driver (Clock arrival, above).
-* The top holds (to be measured) hold and delay cells, counted by class
+* The top holds 5,265 hold and delay cells, counted by class
   by the hold census.

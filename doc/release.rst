@@ -56,24 +56,65 @@ them.
      - 192,907 um
      - 194,046 um
      - no limit
+   * - top setup, func, SS
+     - +14.3 ps
+     - +17.6 ps
+     - 0 ps
+   * - top hold, func and test modes, FF
+     - +3.0, +3.5, +3.0 ps
+     - +1.3, +1.3, +0.06 ps
+     - 0 ps
+   * - top power on the workload, TT
+     - 260.1 mW
+     - 258.9 mW
+     - no limit
+   * - top wire
+     - 524,130 um
+     - 408,669 um
+     - no limit
+   * - top IR drop, 1.25 times the workload, VDD
+     - 1.94% (SRAMs at 1.0)
+     - 2.13%
+     - 2.0%
+   * - core_clk at the partition clock pins, SS
+     - 288.6 ps
+     - 291.7 ps
+     - 250 ps
+   * - skew inside a group, TT
+     - 43.4 ps
+     - 43.3 ps
+     - 40 ps
+   * - slew at the top's clock pins, TT
+     - 58.4 ps
+     - 70.1 ps
+     - 60 ps
+   * - slew at the partitions' clock pins, TT
+     - 64.2 ps
+     - 51.4 ps
+     - 60 ps
 
-Release 1.2's partition figures are those of its whole sign-off run
-(run release-1.2), and its ``signoff run --release`` gave SIGNOFF
-PASS with 30 checks. The top is routed with 0 violations, and its routed
-ECO stage had not finished when the run stopped, so the top has no
-figures of release 1.2 yet and is not signed off.
+Release 1.2's figures are those of its whole sign-off runs and own checks
+(run release-1.2). Both levels give SIGNOFF PASS with 29 checks, and the
+partition's ``signoff run --release`` gives SIGNOFF PASS with 30. The
+flat timing, including the load of the test-control chain, the scan,
+four-state, well-tap, BIST and slot-start checks pass on the final
+layouts. The clock report and the IR budget fail, so release 1.2 is not
+signed off.
 
 Open at release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
-* The top's routed ECO stage, finish, sign-off and own checks, the
-  hand-off, the scan map, the IR drop report and ``make signoff`` from a
-  clean checkout (run release-1.2). The FRESHET-CE integration notes mark
-  the figures that wait for this layout.
-* With the SRAMs at 1.25 times their power, the top's IR budget is
-  expected above its 2.0% share: release 1.1's layout would read at least
-  2.12% VDD by linear scaling of its own figures. It has not been run.
-* Three clock targets of release 1.1 stand open in signoff/pending.
+* The top's own IR drop at 1.25 times the workload, SRAMs included, is
+  2.13% on VDD against its 2.0% share (IR drop report). The sum of both
+  levels is 2.30%, within 3%.
+* One leaf buffer of the top's own tree reads 70.1 ps of input slew at TT
+  against 60 ps. Its driver is at the strongest buffer and drives other
+  clock buffers, which the routed ECO stage does not split.
+* core_clk at the partition clock pins and skew inside a group stand open
+  in signoff/pending after three attempts.
+* The capture-mode hold slack at FF is +0.06 ps.
+* ``make signoff`` has not run as one command on release 1.2. Its targets
+  ran one by one from an empty build/.
 * Mutant survivors and uncovered points are listed in the testbench
   notes. Known weaknesses P7 and P9 stand (design review).
 

@@ -297,7 +297,7 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 0
      - 0
      - 5,483 (40,550 cells)
-   * - `release-1.2 <release-1.2.rst>`_ (top)
+   * - `release-1.2 <release-1.2.rst>`_ (top, first attempt)
      - top
      - routed; routed ECO stage stopped in its detailed route
      - +9.7 (flow, routed, before the ECO stage)
@@ -306,3 +306,12 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 0
      - 0
      - n/a
+   * - `release-1.2 <release-1.2.rst>`_ (top, rebuild)
+     - top
+     - GDS; whole sign-off SIGNOFF PASS
+     - +17.6 (sign-off, func, SS)
+     - 0
+     - +0.06 (sign-off, capture, FF)
+     - 0
+     - 0
+     - 5,560 (26,646 cells)
