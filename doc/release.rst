@@ -94,8 +94,8 @@ them.
      - 60 ps
 
 Release 1.2's figures are those of its whole sign-off runs and own checks
-(run release-1.2). Both levels give SIGNOFF PASS with 29 checks, and the
-partition's ``signoff run --release`` gives SIGNOFF PASS with 30. The
+(run release-1.2). Both levels give SIGNOFF PASS with 29 checks, and
+``signoff run --release`` gives SIGNOFF PASS with 30 at each level. The
 flat timing, including the load of the test-control chain, the scan,
 four-state, well-tap, BIST and slot-start checks pass on the final
 layouts. The clock report and the IR budget fail, so release 1.2 is not

@@ -139,6 +139,10 @@ been traced. The hold slack at FF in capture,
 re-fanout, and flat timing reads it at +0.1 ps. The IR figure is sign-off's,
 at 1.0 times the workload with SRAM loads from its own power check.
 
+``signoff run signoff/freshet_top.toml -D variant=shallow --release -j 4``
+(build/signoff/top_release, beside the sign-off above, 89 min) gave
+SIGNOFF PASS with 30 checks.
+
 Own checks on the final layouts (build/<target>.log)::
 
   make check-vt-share              PASS     4 s
