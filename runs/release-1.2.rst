@@ -196,5 +196,10 @@ and the partition's LEF and three Liberty files equal views/ byte for
 byte. ``make scan-map`` rewrote the scan map, which now states that the
 load is timed.
 
-Not run: ``make signoff`` as one command (its targets ran one by one, as
-above) and ``make check-selftest``.
+``make check-selftest`` (2,149 s) passed, every own check failing on its
+bad input, the load mode's case (400 ps of latency at the sampling gate's
+output) included. ``.ci/run`` on a clean clone of commit 110387b passed in
+1,457 s.
+
+Not run: ``make signoff`` as one command. Its targets ran one by one, as
+above.
