@@ -198,14 +198,21 @@ proc balance_chains {rounds update update_first} {
     sta::worst_slack_cmd max
     # stage delay from the partition chain, or from a spine chain where
     # the partitions hang on their group root
-    set reference clock_partition_0_chain
-    if {[chain_length $reference] == 0} { set reference [lindex [spine_chains 0] 0] }
-    set stage {}
-    foreach corner {slow fast} {
-      set last [chain_end $reference]
-      set first [dict get [arrival ${reference}_0/A core_clk] $corner]
-      set end [dict get [arrival ${reference}_$last/Y core_clk] $corner]
-      dict set stage $corner [expr {($end - $first) / ($last + 1)}]
+    # once the partition chains are trimmed, the stage measured last
+    # before the trim stands, since the trim buffer sits inside the chain
+    if {[info exists ::partition_trimmed]} {
+      set stage $::chain_stage
+    } else {
+      set reference clock_partition_0_chain
+      if {[chain_length $reference] == 0} { set reference [lindex [spine_chains 0] 0] }
+      set stage {}
+      foreach corner {slow fast} {
+        set last [chain_end $reference]
+        set first [dict get [arrival ${reference}_0/A core_clk] $corner]
+        set end [dict get [arrival ${reference}_$last/Y core_clk] $corner]
+        dict set stage $corner [expr {($end - $first) / ($last + 1)}]
+      }
+      set ::chain_stage $stage
     }
     puts "round $round: chain stage [ps $stage]"
 
@@ -228,7 +235,23 @@ proc balance_chains {rounds update update_first} {
       dict set group_delay $group [dict map {corner time} $target { expr {$time - [dict get $root $corner]} }]
     }
     set partition_change [stages_for [dict map {corner time} $worst { expr {-$time} }] $stage]
+    # With TOP_PARTITION_TRIM the partition chains take whole stages only
+    # up to the latest spine chain's need at both corners, and
+    # trim_partition_chains adds the rest below a stage afterwards: rounded
+    # to the nearest stage, they waited up to half a stage longer than any
+    # spine chain needed, and that wait is all in the partition pins'
+    # arrival.
+    # A removal still goes by the nearest stage, and 3 ps late counts as on
+    # time.
+    if {[info exists ::env(TOP_PARTITION_TRIM)] && [llength $::env(TOP_PARTITION_TRIM)] && $partition_change > 0} {
+      set whole 1e9
+      foreach corner {slow fast} {
+        set whole [expr {min($whole, floor((-[dict get $worst $corner] - 3e-12) / [dict get $stage $corner]))}]
+      }
+      set partition_change [expr {max(0, int($whole))}]
+    }
     set partition_change [expr {max($partition_change, -max(0, [chain_length clock_partition_0_chain] - 1))}]
+    if {[info exists ::partition_trimmed]} { set partition_change 0 }
     set changes {}
     for {set group 0} {$group < 4} {incr group} {
       dict set changes clock_partition_${group}_chain $partition_change
@@ -385,12 +408,24 @@ proc split_clock_branches {max_fanout {max_span 1e9}} {
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     set loads {}
+    # the tree builder's dummy loads (clkload*) count with the branch:
+    # one beside clkbuf_1_1__f_clock_spine_2_2_chain_0_net kept that buffer,
+    # with 7 leaf buffers over 121.7 um, out of the split, and after routing
+    # its loads read 72.2 ps at TT as a BUFx16f and 69.9 ps as a BUFx24
+    # (run release-1.2)
+    set buffers 0
     foreach iterm [$output getITerms] {
       if {[$iterm isOutputSignal]} continue
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set loads {}; break }
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        incr buffers
+      } elseif {![string match clkload* [$load getName]]} {
+        set loads {}
+        break
+      }
       lappend loads $iterm
     }
-    if {![llength $loads]} continue
+    if {![llength $loads] || $buffers == 0} continue
     lassign [$inst getLocation] x y
     set xs [list $x]
     set ys [list $y]
@@ -401,9 +436,91 @@ proc split_clock_branches {max_fanout {max_span 1e9}} {
     }
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-    if {[llength $loads] <= $max_fanout && $span <= $max_span} continue
+    if {$buffers <= $max_fanout && $span <= $max_span} continue
     split_clock_cell $inst
     incr split
   }
   return $split
+}
+
+# Partition trim: the last stage of every partition chain takes the one
+# buffer of those given, alone or behind one small buffer of those given
+# in delays, that brings the latest spine chain nearest its group's target
+# at both corners; the same choice for all four groups, so that they
+# arrive together. Buffers weaker than the chain's own are left out, since
+# the last stage drives both partition pins. Run after balance_chains and
+# before trim_chains, which then aims every spine chain at the new targets.
+proc trim_partition_chains {masters delays} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  sta::worst_slack_cmd max
+  if {[chain_length clock_partition_0_chain] == 0} {
+    puts "trim: partition chains have no stage, left as they are"
+    return 0
+  }
+  set lasts {}
+  for {set group 0} {$group < 4} {incr group} {
+    lappend lasts [$block findInst clock_partition_${group}_chain_[chain_end clock_partition_${group}_chain]]
+  }
+  set chains {}
+  for {set group 0} {$group < 4} {incr group} {
+    foreach prefix [spine_chains $group] {
+      set output [[[$block findInst ${prefix}_[chain_end $prefix]] findITerm Y] getNet]
+      lappend chains [list $group $prefix [registers_below $output]]
+    }
+  }
+  # the latest spine chain's offset (target minus its mean) at each corner
+  proc latest {chains} {
+    set worst {slow 1 fast 1}
+    set targets {}
+    foreach chain $chains {
+      lassign $chain group prefix registers
+      if {![dict exists $targets $group]} { dict set targets $group [group_target $group] }
+      set spine [mean_arrival $registers core_clk]
+      foreach corner {slow fast} {
+        set offset [expr {[dict get $targets $group $corner] - [dict get $spine $corner]}]
+        if {$offset < [dict get $worst $corner]} { dict set worst $corner $offset }
+      }
+    }
+    return $worst
+  }
+  set original [[[lindex $lasts 0] getMaster] getName]
+  set best [list "" $original]
+  set best_error 1e9
+  set report {}
+  foreach delay [concat [list ""] $delays] {
+    set trims {}
+    if {$delay ne ""} {
+      for {set group 0} {$group < 4} {incr group} {
+        lappend trims [add_trim clock_partition_${group}_chain [lindex $lasts $group] $delay]
+      }
+    }
+    foreach name $masters {
+      set master [$db findMaster $name]
+      if {$master eq "NULL"} { error "balance.tcl: no cell $name" }
+      foreach last $lasts { $last swapMaster $master }
+      sta::worst_slack_cmd max
+      set worst [latest $chains]
+      set error [expr {max(abs([dict get $worst slow]), abs([dict get $worst fast]))}]
+      lappend report [format "%s%s %s" [expr {$delay eq "" ? "" : "$delay+"}] $name [ps $worst]]
+      if {$error < $best_error} {
+        set best [list $delay $name]
+        set best_error $error
+      }
+    }
+    if {$delay ne ""} {
+      foreach last $lasts trim $trims { remove_trim $last $trim }
+    }
+  }
+  lassign $best delay name
+  for {set group 0} {$group < 4} {incr group} {
+    if {$delay ne ""} { add_trim clock_partition_${group}_chain [lindex $lasts $group] $delay }
+    [lindex $lasts $group] swapMaster [$db findMaster $name]
+  }
+  set ::partition_trimmed 1
+  sta::worst_slack_cmd max
+  puts [format "trim: partition chains, %s%s (was %s), latest spine chain %s: %s" [expr {$delay eq "" ? "" : "$delay then "}] \
+    $name $original [ps [latest $chains]] [join $report ", "]]
+  return [expr {$best ne [list "" $original]}]
 }

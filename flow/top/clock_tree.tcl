@@ -317,12 +317,34 @@ if {$direct_limit > 0} {
 }
 
 # gates with a tree of their own (every other gate outside test control)
+# With TOP_GATE_CENTRE such a gate first stands at its loads' centre, where
+# the tree builder puts the root of its tree and post_cts.tcl then brings
+# the gate, so that its chain starts there and takes that place's region.
+# Left where the placer put it, the output aligner's aligned-word gate
+# stood at x 413.8 um, just inside region 2, and its chain hung on group
+# 3's region-2 feed, 73 um west of the tap; the gate then moved 44 um east
+# to its tree's root, and its 194 registers read 66.7 ps at SS after their
+# group's target in the first balance round, which set two partition chain
+# stages (run release-1.2's tree step, repeated with this flow).
+set centred 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || $inst in $::direct_gates ||
       [string match u_test_control/* [string map {\\ ""} [$inst getName]]] ||
       [[$inst findITerm GCLK] getNet] eq "NULL"} continue
+  if {[env_or TOP_GATE_CENTRE 0]} {
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads]} {
+      place_at $inst {*}[centre_of $loads]
+      bring_ties $inst
+      incr centred
+    }
+  }
   gate_output_buffer $inst
 }
+puts "clock_tree.tcl: $centred gates with a tree of their own at their loads' centre"
 puts "clock_tree.tcl: $::gate_outputs gates drive their loads through one [env_or TOP_GATE_OUTPUT none] beside them"
 
 # group gates, muxes and roots at their taps
@@ -415,6 +437,17 @@ for {set group 0} {$group < 4} {incr group} {
   if {[env_or TOP_REGION_FEED 0]} {
     set members {}
     dict for {region start} $starts {
+      # A chain of a gate with a tree of its own that starts further than
+      # TOP_FAR_CHAIN um from the tap keeps its own path from a root of its
+      # own at the mux (TOP_FAR_K_DIRECT): its registers are its group's
+      # latest, and the region feed's buffer put one more stage in front of
+      # them. On the tree step of this flow with release 1.2's netlist,
+      # group 0's region-2 gate, about 250 um east of its tap on its
+      # region's feed with one chain stage, read 12.4 ps at SS after its
+      # group's target with the partition chains at one stage, and the
+      # partition trim then held every partition pin that much later.
+      if {[env_or TOP_FAR_K_DIRECT 0] && [string match *k* $region] &&
+          abs([dict get $starts $region] - $x) > [env_or TOP_FAR_CHAIN 1e9]} continue
       regexp {^(\d+)} $region -> base
       dict lappend members $base $region
     }

@@ -140,6 +140,13 @@ export TOP_CHAIN_TRIM = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L 
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/hold_dump.tcl
 export TOP_CHAIN_TRIM_DELAY = BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export TOP_CHAIN_TRIM_SLEW = 60
+# the last partition chain stage, trimmed below a stage (balance.tcl), of
+# the chain's own buffer or stronger
+export TOP_PARTITION_TRIM = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# gates with a tree of their own at their loads' centre before the chains
+export TOP_GATE_CENTRE = 1
+# far chains of gates with a tree of their own off the region feeds
+export TOP_FAR_K_DIRECT = 1
 # routed ECO: clock cells over 54 ps at TT at their loads take a stronger cell
 export ECO_CLOCK_SLEW = 54
 export ECO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L

@@ -96,6 +96,13 @@ if {[info exists ::env(TOP_GATE_DIRECT)] && $::env(TOP_GATE_DIRECT) > 0} {
 
 # chain balance on the placement's parasitics
 balance_chains 5 {estimate_parasitics -placement} 1
+if {[info exists ::env(TOP_PARTITION_TRIM)] && [llength $::env(TOP_PARTITION_TRIM)]} {
+  # the spine, hclk and test-control chains are set again against the
+  # partitions' trimmed arrival, the partition chains keeping their length
+  if {[trim_partition_chains $::env(TOP_PARTITION_TRIM) $::env(TOP_CHAIN_TRIM_DELAY)]} {
+    balance_chains 3 {estimate_parasitics -placement} 1
+  }
+}
 if {[info exists ::env(TOP_CHAIN_TRIM)] && [llength $::env(TOP_CHAIN_TRIM)]} {
   # get_property reads slews in the liberty's unit, ps
   puts "post_cts.tcl: [trim_chains $::env(TOP_CHAIN_TRIM) $::env(TOP_CHAIN_TRIM_DELAY) $::env(TOP_CHAIN_TRIM_SLEW)] chains trimmed"
