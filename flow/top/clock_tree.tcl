@@ -347,6 +347,19 @@ foreach inst [$block getInsts] {
 puts "clock_tree.tcl: $centred gates with a tree of their own at their loads' centre"
 puts "clock_tree.tcl: $::gate_outputs gates drive their loads through one [env_or TOP_GATE_OUTPUT none] beside them"
 
+# The far chains and feeds of a group (further than TOP_FAR_CHAIN um from
+# its tap) share one root of their own at the mux, named _far, so that the
+# mux drives two roots whatever their number: with a root for each far
+# chain, group 0's mux drove four and was 16 ps slower at SS on the
+# placement's estimate, and its partition pins with it.
+set ::far_roots {}
+proc far_root {group master x y mux_net} {
+  if {![dict exists $::far_roots $group]} {
+    dict set ::far_roots $group [clock_buffer clock_group_root_${group}_far $master $x $y $mux_net]
+  }
+  return [dict get $::far_roots $group]
+}
+
 # group gates, muxes and roots at their taps
 # the hclk mux shares group 1's test clock, so it sits at tap 1 too
 set gate_y [expr {$spine_middle + $offset + [to_microns $row_height]}]
@@ -458,7 +471,7 @@ for {set group 0} {$group < 4} {incr group} {
       set feed_x [expr {$sum_x / [llength $regions]}]
       set source $root
       if {abs($feed_x - $x) > [env_or TOP_FAR_CHAIN 1e9]} {
-        set source [clock_buffer clock_group_root_${group}_$base $trunk_master $x $mux_y $mux_net]
+        set source [far_root $group $trunk_master $x $mux_y $mux_net]
       }
       set net [repeaters clock_spine_${group}_${base}_feed $trunk_master $x $mux_y $feed_x [expr {$mux_y - $offset}] $source]
       set net [clock_buffer clock_spine_${group}_${base}_feed $trunk_master $feed_x [expr {$mux_y - $offset}] $net]
@@ -477,7 +490,7 @@ for {set group 0} {$group < 4} {incr group} {
       # partitions.
       set source $root
       if {abs($chain_x - $x) > [env_or TOP_FAR_CHAIN 1e9]} {
-        set source [clock_buffer clock_group_root_${group}_$region $trunk_master $x $mux_y $mux_net]
+        set source [far_root $group $trunk_master $x $mux_y $mux_net]
       }
       set net [repeaters clock_spine_${group}_${region} $trunk_master $x $mux_y $chain_x [expr {$mux_y - $offset}] $source]
     }
