@@ -30,13 +30,18 @@ an AHB-Lite transfer (Interfaces of FRESHET-CE, section Where requests meet).
 
 Both levels of this hand-off are built from the RTL by ``make signoff``
 with the released variants, through each level's normal flow, its
-sign-off and the project's own checks. Sign-off's verdict on the top is
-SIGNOFF PASS with 29 checks, and on the partition SIGNOFF PASS with 29
-checks. Of the own checks on the layouts, ``make check-clock-report`` and
-``make check-ir-budget`` fail and the other ten pass, so the design is not
-signed off (Known weaknesses, below).
+sign-off and the project's own checks; one such run from a clean checkout
+built release 1.2's final layout (run make-signoff-1.2). Sign-off's verdict
+on the top is SIGNOFF PASS with 29 checks, and on the partition SIGNOFF
+PASS with 29 checks. Of the own checks on the layouts, ``make
+check-clock-report`` and ``make check-ir-budget`` fail and the other ten
+pass, so the design is not signed off (Known weaknesses, below). ``make
+handoff`` has not run on the final layout.
 
-Every measured figure below names the run that it comes from. Positions
+Every measured figure below names the run that it comes from. Figures
+of run release-1.2 come from release 1.2's first layout of the same RTL
+and partition; the final layout (run make-signoff-1.2) has the same
+placement and power grid, and its clock tree and routing differ. Positions
 and sizes without a run come from the flow's scripts. Pin positions are
 read from the committed LEF and from the top's final layout, as marked.
 
@@ -427,10 +432,10 @@ through one repeater, and each quarter buffer the taps of its half. Tap g
 lies at the x of the clock pins of partitions g and g+4 and holds the
 group's clock gate, fed from the test_clk trunk through a repeater, its
 clock mux and a root ``BUFx24``. Each root feeds its two partition pins,
-through a partition chain of ``BUFx12`` stages where a spine chain is deeper
+through a partition chain where a spine chain is deeper
 than the partitions, and the spine through one chain for each region that
-holds registers of the group. The partition chain has two
-stages on this layout. The chains of one region share a feed buffer where
+holds registers of the group. The partition chain has one
+``BUFx16f`` stage behind a ``BUFx4f`` trim on this layout. The chains of one region share a feed buffer where
 there are several. The hclk
 registers take a chain of their own from group 1's tap, and the
 test-control registers one from the test_clk trunk's centre. The flow sets
@@ -461,9 +466,9 @@ each chain's length from the measured arrivals at SS and FF.
      - TT
      - release-1.2
    * - top, ``core_clk`` port to each of the eight partition clock pins
-     - 277.6 to 291.7 ps, 216.8 to 228.7 ps, 185.0 to 195.9 ps, latest at ``u_partition_4``
+     - 271.2 to 278.8 ps, 212.9 to 218.5 ps, 182.7 to 187.1 ps, latest at ``u_partition_4``
      - SS, TT, FF
-     - release-1.2
+     - make-signoff-1.2
    * - top, ``core_clk`` port to the top's own registers, mean (sign-off)
      - 473.9 ps, 366.8 ps, 309.7 ps
      - SS, TT, FF
@@ -473,45 +478,45 @@ each chain's length from the measured arrivals at SS and FF.
      - SS, TT, FF
      - release-1.2
    * - top, core_clk, mean register insertion of groups 0 to 3, partitions included
-     - 488.6, 480.7, 487.6, 474.0 ps; 377.7, 370.4, 374.5, 364.8 ps; 317.3, 309.9, 312.6, 305.5 ps
+     - 475.0, 470.5, 473.4, 467.9 ps; 366.9, 363.3, 365.5, 361.5 ps; 307.9, 304.6, 306.3, 303.7 ps
      - SS, TT, FF
-     - release-1.2
+     - make-signoff-1.2
    * - top, core_clk, skew inside groups 0 to 3, earliest to latest register
-     - 38.0, 32.2, 43.3, 41.0 ps
+     - 36.8, 32.0, 45.0, 36.4 ps
      - TT
-     - release-1.2
+     - make-signoff-1.2
    * - top, group test clocks in shift and capture, mean insertion of groups 0 to 3
-     - 543.8, 553.4, 551.3, 535.5 ps; 416.8, 422.0, 421.3, 410.0 ps; 347.4, 350.0, 350.3, 341.8 ps
+     - 534.4, 542.5, 535.0, 528.2 ps; 409.8, 413.8, 410.7, 405.3 ps; 341.7, 343.5, 342.5, 338.5 ps
      - SS, TT, FF
-     - release-1.2
+     - make-signoff-1.2
    * - top, group test clocks in shift and capture, skew inside groups 0 to 3
-     - 38.0, 34.6, 43.3, 41.0 ps
+     - 36.8, 32.0, 45.0, 36.4 ps
      - TT
-     - release-1.2
+     - make-signoff-1.2
    * - top, hclk registers, mean and skew
-     - 387.6 ps and 8.5 ps, 297.1 ps and 7.9 ps, 248.3 ps and 7.9 ps
+     - 385.9 ps and 6.1 ps, 295.5 ps and 5.9 ps, 246.7 ps and 6.1 ps
      - SS, TT, FF
-     - release-1.2
+     - make-signoff-1.2
    * - top, test_clk registers (``count[0]``, ``count[1]``, ``se_retimed``), mean and skew
-     - 568.0 ps and 0.1 ps, 426.5 ps and 0.1 ps, 348.4 ps and 0.1 ps
+     - 570.6 ps and 0.1 ps, 428.9 ps and 0.1 ps, 350.6 ps and 0.1 ps
      - SS, TT, FF
-     - release-1.2
+     - make-signoff-1.2
    * - top, ``se_sample`` register
-     - 566.6 ps, 424.1 ps, 345.4 ps
+     - 569.3 ps, 426.6 ps, 347.9 ps
      - SS, TT, FF
-     - release-1.2
+     - make-signoff-1.2
    * - top, register clock pins, worst slew
-     - 50.2 ps (``g_return[2].u_signature/out[24]$_DFF_P_/CLK``)
+     - 56.7 ps (``g_return[2].u_signature/out[24]$_DFF_P_/CLK``)
      - TT
-     - release-1.2
+     - make-signoff-1.2
    * - top, other clock pins from each port's first buffer on, worst slew
-     - 70.1 ps (``clkbuf_leaf_0_clock_spine_2_2_chain_0_net/A``)
+     - 71.6 ps (``clkbuf_leaf_22_clock_spine_1_1_chain_0_net/A``)
      - TT
-     - release-1.2
+     - make-signoff-1.2
    * - partition tree in the flat design, worst slew
      - 51.4 ps (``u_pilot_grid/u_grid0/u_macro_clock_leaf/A``)
      - TT
-     - release-1.2
+     - make-signoff-1.2
 
 Sign-off's partition figures are timed with the func constraints, which put
 ``BUFx4_ASAP7_75t_R`` on every input, ``core_clk`` included, and the views
@@ -522,7 +527,7 @@ both netlists and both levels' parasitics and takes each register midway
 between its early and late arrival. A partition's clock pin is read at the input of its first
 tree buffer, because OpenSTA keeps no timing at a hierarchical pin.
 
-The latest partition pin, ``u_partition_4``'s, is reached at SS through these stages:
+The latest partition pin, ``u_partition_4``'s, is reached at SS through these stages (run make-signoff-1.2):
 
 .. list-table::
    :header-rows: 1
@@ -536,19 +541,19 @@ The latest partition pin, ``u_partition_4``'s, is reached at SS through these st
      - 46.5 ps
    * - trunk (centre buffer, repeater, quarter buffer)
      - three ``BUFx24`` SLVT
-     - 130.9 ps
+     - 126.8 ps
    * - the group's clock mux
      - two ``NAND2x2`` SLVT
-     - 25.1 ps
+     - 25.0 ps
    * - group root
      - ``BUFx24`` SLVT
-     - 26.8 ps
+     - 27.3 ps
    * - partition chain
-     - two ``BUFx12`` LVT
-     - 62.5 ps
+     - ``BUFx4f`` trim and one ``BUFx16f``, LVT
+     - 53.2 ps
    * - partition clock pin
      -
-     - 291.7 ps
+     - 278.8 ps
 
 The far end of each clock port's net, at the first buffer about 160 um up,
 is set by the chip's driver on the pin, ``BUFx4_ASAP7_75t_R`` in the
@@ -566,18 +571,18 @@ constraints. The clock report lists it but does not judge it:
    * - ``core_clk``
      - ``clock_core_centre/A``
      - 82.2, 51.3, 33.8 ps
-     - 101.3, 78.8, 69.4 ps
+     - 101.3, 78.7, 69.4 ps
      - 46.5, 34.2, 28.4 ps
    * - ``test_clk``
      - ``clock_test_centre/A``
-     - 82.0, 51.0, 33.6 ps
-     - 100.6, 77.9, 68.5 ps
+     - 82.1, 51.1, 33.6 ps
+     - 100.7, 78.0, 68.6 ps
      - 46.5, 34.1, 28.3 ps
    * - ``hclk``
      - ``clock_hclk_entry/A``
-     - 68.2, 40.4, 23.8 ps
-     - 102.3, 86.5, 81.0 ps
-     - 44.0, 34.5, 30.4 ps
+     - 68.2, 40.3, 23.8 ps
+     - 102.1, 86.3, 80.7 ps
+     - 44.0, 34.4, 30.4 ps
 
 The clock report also drives the clock ports with stronger buffers in
 turn, after its judged figures are taken. For ``core_clk`` it gives the
@@ -585,7 +590,7 @@ figures below, and ``test_clk`` is within 1.0 ps of them. The times start
 at the port, so the chip driver's own delay comes on top. With a
 ``BUFx16f_ASAP7_75t_R`` or stronger driver, the first buffer's output
 moves about 28 ps earlier at SS, which would bring the partition clock pins to
-about 264 ps at SS. The far end of ``hclk``, a longer net, reads 70 to 76 ps at TT
+about 251 ps at SS (run make-signoff-1.2). The far end of ``hclk``, a longer net, reads 70 to 76 ps at TT
 with these drivers.
 
 .. list-table::
@@ -600,27 +605,27 @@ with these drivers.
    * - ``BUFx4_ASAP7_75t_R`` (the constraints')
      - 101.3 ps
      - 46.5 ps
-     - 83.0 ps
-     - 78.8 ps
+     - 82.9 ps
+     - 78.7 ps
    * - ``BUFx8_ASAP7_75t_R``
      - 74.5 ps
      - 31.4 ps
-     - 65.2 ps
+     - 65.1 ps
      - 64.4 ps
    * - ``BUFx12_ASAP7_75t_R``
      - 67.0 ps
      - 27.0 ps
-     - 59.9 ps
+     - 59.8 ps
      - 60.4 ps
    * - ``BUFx16f_ASAP7_75t_R``
      - 61.7 ps
      - 22.8 ps
-     - 55.0 ps
+     - 54.8 ps
      - 57.7 ps
    * - ``BUFx24_ASAP7_75t_R``
      - 59.7 ps
      - 21.1 ps
-     - 53.0 ps
+     - 52.8 ps
      - 56.4 ps
 
 Against the specification's clock targets:
@@ -637,51 +642,54 @@ Against the specification's clock targets:
    * - core_clk at the partition clock pins, after the port
      - SS
      - 250 ps
-     - 291.7 ps, missed
-     - release-1.2
+     - 278.8 ps, missed
+     - make-signoff-1.2
    * - mean register arrival, partitions included
      - SS
      - 600 ps
-     - 482.2 ps, met
-     - release-1.2
+     - 471.5 ps, met
+     - make-signoff-1.2
    * - registers on port paths, from that mean
      - SS and FF
      - 20 ps
-     - 16.9 ps and 14.2 ps, met
-     - release-1.2
+     - 18.7 ps and 16.2 ps, met
+     - make-signoff-1.2
    * - skew inside a group, func
      - TT
      - 40 ps
-     - 32.2 to 43.3 ps, missed in groups 2 and 3
-     - release-1.2
+     - 32.0 to 45.0 ps, missed in group 2
+     - make-signoff-1.2
    * - skew inside a group, shift and capture
      - TT
      - 40 ps
-     - 34.6 to 43.3 ps, missed in groups 2 and 3
-     - release-1.2
+     - 32.0 to 45.0 ps, missed in group 2
+     - make-signoff-1.2
    * - group means in capture, from each other
      - SS and FF
      - 20 ps
-     - 17.9 ps and 8.5 ps, met
-     - release-1.2
+     - 14.2 ps and 4.9 ps, met
+     - make-signoff-1.2
    * - slew at every clock pin, the top's own
      - TT
      - 60 ps
-     - 70.1 ps, missed
-     - release-1.2
+     - 71.6 ps, missed
+     - make-signoff-1.2
    * - slew at every clock pin, the partitions'
      - TT
      - 60 ps
      - 51.4 ps, met
-     - release-1.2
+     - make-signoff-1.2
 
-Sign-off's pending list holds two of these targets open
-(``clock_report_partition_pins`` and ``clock_report_skew``), core_clk at
-the partition clock pins and skew inside a group, which three attempts
-have missed. The clock report shows a miss of such a target as open. The
-slew at the top's own clock pins is missed at one leaf buffer's input,
-below a ``BUFx24`` that drives other clock buffers. It is listed as
-``clock_report_top_slew``, and the clock report fails on it.
+Sign-off's pending list holds three of these targets open. core_clk at the
+partition clock pins (``clock_report_partition_pins``) has been missed by
+more than three attempts; the clock report shows it as open and fails
+above 278.8 ps. Skew inside a group (``clock_report_skew``) reads 45.0 ps
+in group 2, over the 43.4 ps listed before this layout, and the clock
+report fails on it. The slew at the top's own clock pins
+(``clock_report_top_slew``) is missed at four leaf-buffer inputs below
+``clkbuf_2_0_0_clock_spine_1_1_chain_0_net``, a ``BUFx24`` that drives
+other clock buffers and the tree builder's ``INVx13`` dummy load, and the
+clock report fails on it.
 
 The top's port budgets count from its own registers, so a chip that times
 the block from its ``core_clk`` port sees their mean insertion (Clock
@@ -929,7 +937,7 @@ Implementation
 ~~~~~~~~~~~~~~
 
 Worst slack of register and port paths together in the top's whole
-sign-off run:
+sign-off run (run make-signoff-1.2):
 
 .. list-table::
    :header-rows: 1
@@ -940,36 +948,40 @@ sign-off run:
      - TT setup / hold
      - FF setup / hold
    * - func
-     - +17.6 / +26.0 ps
-     - +105.9 / +13.0 ps
-     - +149.8 / +1.3 ps
+     - +9.2 / +26.1 ps
+     - +103.0 / +12.4 ps
+     - +151.6 / +3.0 ps
    * - shift
-     - +1,144.6 / +26.0 ps
-     - +1,229.7 / +13.0 ps
-     - +1,275.5 / +1.3 ps
+     - +1,136.3 / +26.1 ps
+     - +1,230.4 / +12.4 ps
+     - +1,276.0 / +3.0 ps
    * - capture
-     - +1,144.6 / +26.0 ps
-     - +1,229.7 / +13.0 ps
-     - +1,275.5 / +0.06 ps
+     - +1,136.3 / +24.2 ps
+     - +1,230.4 / +10.1 ps
+     - +1,276.0 / +0.9 ps
 
 * The worst func hold path at FF and setup path at SS are
-  ``g_carrier[1].u_dmrs_gold/next_c_init[23]`` into ``g_carrier[1].u_dmrs_gold/next_c_init[6]`` (+1.3 ps) and ``eq_tready`` into ``u_output_aligner/g_read[1].u_slice/out`` (+17.6 ps), and the worst slew of a signal pin at SS is
-  0.276 ns (``u_re_fanout/g_lane[6].u_beat/_060_/Y``) against the 0.32 ns limit.
+  ``g_return[7].u_signature/stage[11]`` into ``u_output_aligner/g_stream[7].g_entry[0].word[9]`` (+3.0 ps) and
+  ``u_output_aligner/g_read[7].u_slice/out`` to the output budget of ``eq_tdata[177]`` (+9.2 ps; register paths +19.7 ps, ``eq_tready`` into
+  ``u_output_aligner/bank_valid[1]``), and the worst slew of a signal pin at SS is
+  0.259 ns (``u_re_fanout/g_lane[3].u_beat/_082_/A``) against the 0.32 ns limit.
 * Sign-off's DRC deck runs on 404 of the die's 2,016
   windows, and its LVS traces metal and vias to the cells' pins, since the
   kit has no LVS deck.
 * On the tester, a scan input's own board delay adds to the hold of its
   path.
-* Sign-off's pending list holds two of the specification's clock targets
-  open, core_clk at the partition clock pins and skew inside a group
-  (Clock arrival, above). It also lists two misses of this layout, the
-  slew at one leaf buffer of the top's own tree (70.1 ps against 60 ps at
-  TT) and the top's share of the IR drop at 1.25 times the workload (2.13%
-  on VDD against 2.0%), on which the clock report and the IR budget fail. Between the
+* Sign-off's pending list holds the specification's clock targets that
+  this layout misses: core_clk at the partition clock pins (278.8 ps at
+  SS against 250 ps), skew inside group 2 (45.0 ps at TT against 40 ps)
+  and the slew at four leaf-buffer inputs of the top's own tree (71.6 ps
+  against 60 ps at TT) (Clock arrival, above). It also lists the top's
+  share of the IR drop at 1.25 times the workload (2.13% on VDD against
+  2.0%). The clock report and the IR budget fail on them. Between the
   ``core_clk`` port and the partition clock pins lie the port net's climb
-  and the partition chain stages, which the tree step sets by the deepest
-  spine chains. A stronger chip driver on the pin shortens the climb.
+  and the partition chain, which the tree step sets by the latest spine
+  chain. A stronger chip driver on the pin shortens the climb.
 * The slew and delay of the clock ports' own nets are left to the chip's
   driver (Clock arrival, above).
-* The top holds 5,265 hold and delay cells, counted by class
-  by the hold census.
+* Release 1.2's first layout held 5,265 hold and delay cells, counted by
+  class by the hold census (run release-1.2); the census has not run on
+  the final layout.

@@ -58,11 +58,11 @@ them.
      - no limit
    * - top setup, func, SS
      - +14.3 ps
-     - +17.6 ps
+     - +9.2 ps
      - 0 ps
    * - top hold, func and test modes, FF
      - +3.0, +3.5, +3.0 ps
-     - +1.3, +1.3, +0.06 ps
+     - +3.0, +3.0, +0.9 ps
      - 0 ps
    * - top power on the workload, TT
      - 260.1 mW
@@ -70,7 +70,7 @@ them.
      - no limit
    * - top wire
      - 524,130 um
-     - 408,669 um
+     - 408,662 um
      - no limit
    * - top IR drop, 1.25 times the workload, VDD
      - 1.94% (SRAMs at 1.0)
@@ -78,28 +78,31 @@ them.
      - 2.0%
    * - core_clk at the partition clock pins, SS
      - 288.6 ps
-     - 291.7 ps
+     - 278.8 ps
      - 250 ps
    * - skew inside a group, TT
      - 43.4 ps
-     - 43.3 ps
+     - 45.0 ps
      - 40 ps
    * - slew at the top's clock pins, TT
      - 58.4 ps
-     - 70.1 ps
+     - 71.6 ps
      - 60 ps
    * - slew at the partitions' clock pins, TT
      - 64.2 ps
      - 51.4 ps
      - 60 ps
 
-Release 1.2's figures are those of its whole sign-off runs and own checks
-(run release-1.2). Both levels give SIGNOFF PASS with 29 checks, and
-``signoff run --release`` gives SIGNOFF PASS with 30 at each level. The
-flat timing, including the load of the test-control chain, the scan,
+Release 1.2's figures are those of one ``make signoff`` from a clean
+checkout of commit 9ae7430, which laid the top out again with a mended
+clock tree step (run make-signoff-1.2); the partition is byte for byte
+that of its first layout. Both levels give SIGNOFF PASS with 29 checks.
+The flat timing, including the load of the test-control chain, the scan,
 four-state, well-tap, BIST and slot-start checks pass on the final
 layouts. The clock report and the IR budget fail, so release 1.2 is not
-signed off.
+signed off. ``signoff run --release`` gave SIGNOFF PASS with 30 checks at
+each level on the first layout (run release-1.2) and has not run on the
+final one.
 
 Open at release 1.2
 ~~~~~~~~~~~~~~~~~~~
@@ -107,14 +110,17 @@ Open at release 1.2
 * The top's own IR drop at 1.25 times the workload, SRAMs included, is
   2.13% on VDD against its 2.0% share (IR drop report). The sum of both
   levels is 2.30%, within 3%.
-* One leaf buffer of the top's own tree reads 70.1 ps of input slew at TT
-  against 60 ps. Its driver is at the strongest buffer and drives other
-  clock buffers, which the routed ECO stage does not split.
-* core_clk at the partition clock pins and skew inside a group stand open
-  in signoff/pending after three attempts.
-* The capture-mode hold slack at FF is +0.06 ps.
-* ``make signoff`` has not run as one command on release 1.2. Its targets
-  ran one by one from an empty build/.
+* Four leaf buffers of the top's own tree read up to 71.6 ps of input
+  slew at TT against 60 ps. Their driver is at the strongest buffer,
+  drives other clock buffers and the tree builder's ``INVx13`` dummy
+  load, and the routed ECO stage does not split it.
+* Skew inside group 2 reads 45.0 ps at TT, over 40 ps and over the
+  43.4 ps of release 1.1.
+* core_clk reaches the partition clock pins 278.8 ps after the port at SS
+  against 250 ps, open in signoff/pending.
+* The capture-mode hold slack at FF is +0.9 ps.
+* ``make handoff``, ``make ir-report``, ``make scan-map``, the hold census
+  and ``signoff run --release`` have not run on the final layout.
 * Mutant survivors and uncovered points are listed in the testbench
   notes. Known weaknesses P7 and P9 stand (design review).
 

@@ -475,18 +475,25 @@ at the x of the clock pins of partitions g and g+4. At the tap sit group
 g's ICG (fed from the test_clk trunk through a repeater halfway between
 the quarter buffer and the tap), its clock mux (fed from the core_clk
 trunk and the ICG) and a root ``BUFx24``. The root drives both partition
-clock pins directly, 20 um away, and one spine chain of LVT ``BUFx12`` for
+clock pins, 20 um away, through a partition chain where a spine chain is
+deeper than the partitions, and one spine chain of LVT ``BUFx12`` for
 each spine region that holds registers of the group, starting at their
 centre. Where one region holds several chains of the group (its free
 registers, its gates' chain and the larger gates' chains), they share
 one path from the root to an SLVT ``BUFx24`` feed buffer at the centre
-of their starts, so that the root drives one wire to each region.
+of their starts, so that the root drives one wire to each region. A
+larger gate's chain that starts more than 150 um from its tap keeps a
+path of its own instead, since its registers are the group's latest.
+Every chain or feed of a group that starts more than 150 um from its tap
+hangs on one shared root of its own at the mux, so that each mux drives
+two roots.
 
 The tree builder builds the leaf trees below the spine chains with LVT
 ``BUFx16f`` buffers, in clusters of at most 24 sinks within 40 um. A
 buffer of the tree builder that drives more than 10 other clock buffers,
 or whose loads spread over more than 100 um (half the perimeter of their
-box, the buffer included), gets a twin of the same cell, and each takes
+box, the buffer included), gets a twin of the same cell (the tree
+builder's dummy loads count among the loads, but not towards the 10), and each takes
 the half of its loads on its side of their median, standing at that
 half's centre; the split repeats until no buffer qualifies, since a split
 moves a buffer's loads away from it. A clock gate of the
@@ -501,8 +508,10 @@ any other chain's. A larger gated branch (the aligned word, the two output
 banks, the sequence generators' state and the ingress head and spare
 words) has a tree of its own, built below one LVT ``BUFx24``, and a
 spine chain of its own, so that the chain balance sets its depth too. The
-tree builder moves the buffer to its tree's centre, and the gate then
-moves beside it, with its tie cells, before the balance. A gate thus
+gate stands at its loads' centre before its chain is built, so that the
+chain starts there and takes that place's region; the tree builder moves
+the buffer to its tree's centre, and the gate then moves beside it, with
+its tie cells, before the balance. A gate thus
 drives only the short net into its buffer, and its size never needs to
 change after the chains are set. A spine chain that starts more than
 150 um from its tap has a root of its own at the mux. A tie cell that
@@ -518,7 +527,12 @@ unbuffered ``scan_mode`` net carries a slew of over 3 ns into the arrivals:
 the spine chains to the partitions' mean register arrival, a partition
 chain of equal length in every group only where a spine chain is deeper
 than the partitions, the hclk chain to group 1's, and the test-control
-chain to the groups' mean. The spine chains aim 7 ps (SS) and 5 ps (FF)
+chain to the groups' mean. The partition chains take whole stages only up
+to the latest spine chain's need at both corners, and their last stage
+then takes the LVT buffer, from ``BUFx12`` to ``BUFx24``, alone or behind
+one ``BUFx2`` or ``BUFx4f``, that brings the latest spine chain nearest
+its group's aim, the same in every group; the other chains are then set
+again against the partitions' new arrival. The spine chains aim 7 ps (SS) and 5 ps (FF)
 after the partitions' mean, since the placement's estimate puts the
 partition pins earlier against the spine than routing does. The flat
 design's mean, which the port budgets count from, is mostly the

@@ -315,3 +315,12 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 0
      - 0
      - 5,560 (26,646 cells)
+   * - `make-signoff-1.2 <make-signoff-1.2.rst>`_
+     - both
+     - GDS from one ``make signoff`` on a clean checkout; both levels SIGNOFF PASS; clock report and IR budget fail
+     - +9.2 (sign-off, func, SS)
+     - 0
+     - +0.9 (sign-off, capture, FF)
+     - 0
+     - 0
+     - 5,550 (26,646 cells)
