@@ -399,7 +399,15 @@ proc remove_trim {last trim} {
 # still 62.4 ps as a BUFx24, where no other buffer of the tree builder
 # spread over more than 87 um or read more than 55.1 ps (run top-shallow,
 # fourth run). The routed ECO stage then split it, after the chain balance.
-proc split_clock_branches {max_fanout {max_span 1e9}} {
+# A buffer is split too where the input capacitance of its loads times the
+# distance to its farthest load (x plus y) is over max_load_reach (fF um):
+# the far loads then hang on a long trunk of minimum-width wire.
+# clkbuf_2_0_0_clock_spine_1_1_chain_0_net drove 8 leaf buffers and an
+# INVx13 dummy load, 27.6 fF, up to 51.2 um away (1413 fF um); after
+# routing its output read 23.2 ps at TT and its far loads up to 71.6 ps,
+# as a BUFx24 too, where no buffer of the tree builder under 1300 fF um
+# read more than 54.4 ps (run make-signoff-1.2).
+proc split_clock_branches {max_fanout {max_span 1e9} {max_load_reach 1e9}} {
   set block [ord::get_db_block]
   set split 0
   foreach inst [$block getInsts] {
@@ -429,14 +437,24 @@ proc split_clock_branches {max_fanout {max_span 1e9}} {
     lassign [$inst getLocation] x y
     set xs [list $x]
     set ys [list $y]
+    set reach 0.0
+    set load_cap 0.0
     foreach iterm $loads {
       lassign [[$iterm getInst] getLocation] lx ly
       lappend xs $lx
       lappend ys $ly
+      set reach [expr {max($reach, (abs($lx - $x) + abs($ly - $y)) / 1000.0)}]
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] != 1 || [set port [$pin liberty_port]] eq "NULL"} {
+        error "split_clock_branches: no Liberty port at [[$iterm getInst] getName]"
+      }
+      set load_cap [expr {$load_cap + [$port capacitance NULL max] * 1e15}]
     }
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-    if {$buffers <= $max_fanout && $span <= $max_span} continue
+    if {$buffers <= $max_fanout && $span <= $max_span && $load_cap * $reach <= $max_load_reach} continue
+    puts [format "split_clock_branches: %s, %d buffers, %.1f um, %.1f fF up to %.1f um away" \
+      $name $buffers $span $load_cap $reach]
     split_clock_cell $inst
     incr split
   }

@@ -127,9 +127,14 @@ proc split_clock_cell {inst} {
   set sorted {}
   foreach pair [lsort -integer -index 0 $keyed] { lappend sorted [lindex $pair 1] }
   set half [expr {[llength $sorted] / 2}]
-  set twin [odb::dbInst_create $block [$inst getMaster] ${name}_split]
-  if {$twin eq "NULL"} { error "clock_slew: a cell named ${name}_split exists already" }
-  set twin_net [odb::dbNet_create $block ${name}_split_net]
+  # a buffer that the tree step split already takes the next free name
+  set twin_name ${name}_split
+  for {set n 2} {[$block findInst $twin_name] ne "NULL" || [$block findNet ${twin_name}_net] ne "NULL"} {incr n} {
+    set twin_name ${name}_split$n
+  }
+  set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
+  if {$twin eq "NULL"} { error "clock_slew: $twin_name could not be made" }
+  set twin_net [odb::dbNet_create $block ${twin_name}_net]
   $twin_net setSigType CLOCK
   [$twin findITerm A] connect [[$inst findITerm A] getNet]
   [$twin findITerm Y] connect $twin_net

@@ -74,8 +74,28 @@ set buffered 0
 # buffer above another clock cell: a twin moves the arrival of every
 # register below it after the chain balance, and on the fourth run the
 # split of group 0's region-0 tree root took the port-path registers' spread
-# from 18.5 to 30.7 ps at SS. Only a leaf buffer, whose loads are all
-# registers, is split.
+# from 18.5 to 30.7 ps at SS. A leaf buffer, whose loads are all
+# registers, is split, and so is a buffer of the tree builder whose loads
+# are all leaf buffers or its dummy loads: it moves the arrival only of the
+# registers below its far half, and the hold repair that follows in the
+# ECO stage judges them. On release 1.2's final layout such a buffer,
+# clkbuf_2_0_0_clock_spine_1_1_chain_0_net, read 69.1 ps at its far
+# loads as a BUFx24 and was left (run make-signoff-1.2).
+proc drives_leaf_buffers_only {inst} {
+  if {![regexp {^clkbuf_\d+_} [$inst getName]]} { return 0 }
+  set net [[$inst findITerm Y] getNet]
+  set leaves 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set name [[$iterm getInst] getName]
+    if {[string match clkbuf_leaf_* $name]} {
+      incr leaves
+    } elseif {![string match clkload* $name]} {
+      return 0
+    }
+  }
+  return [expr {$leaves > 1}]
+}
 proc drives_registers_only {inst} {
   set net [[$inst findITerm Y] getNet]
   foreach iterm [$net getITerms] {
@@ -89,7 +109,8 @@ foreach inst [$block getInsts] {
   set slew [clock_load_slew $inst]
   if {$slew <= $limit} continue
   if {[string match clock_* [$inst getName]] ||
-      ([string match BUF* [[$inst getMaster] getName]] && ![drives_registers_only $inst])} {
+      ([string match BUF* [[$inst getMaster] getName]] && ![drives_registers_only $inst] &&
+       ![drives_leaf_buffers_only $inst])} {
     puts [format "clock_slew_eco: %s left, %.1f ps at its loads as the strongest cell" [$inst getName] $slew]
   } elseif {[string match BUF* [[$inst getMaster] getName]]} {
     puts $swaps [list [$inst getName] split]

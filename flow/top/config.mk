@@ -127,6 +127,8 @@ export TOP_REGION_FEED = 1
 export TOP_TEST_TAP_REPEAT = 1
 export TOP_CTS_SPLIT_FANOUT = 10
 export TOP_CTS_SPLIT_SPAN = 100
+# fF of load input times um to the farthest load (balance.tcl)
+export TOP_CTS_SPLIT_LOAD_REACH = 1300
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
@@ -134,8 +136,13 @@ export CTS_CLUSTER_DIAMETER = 40
 # report put the spine registers' mean 7.9 ps after the partitions' at SS
 # and 5.2 ps at FF; the flat design's mean is mostly the partitions', so
 # the output and input port paths read 11.4 ps of setup and 4.2 ps of hold
-# worse flat than at the top.
-export TOP_BALANCE_LEAD = 7 5
+# worse flat than at the top. At 7 and 5 ps (run make-signoff-1.2) the
+# spine registers' mean came 6.2, 3.5, 7.9 and 3.9 ps before the
+# partitions' in groups 0 to 3 at SS and 0.9 and 2.6 ps after, 1.3 and
+# 0.6 ps before at FF; group 2's skew, 45.0 ps at TT, ran from the
+# spine's earliest registers (343.0 ps) to the partitions' SRAMs
+# (388.0 ps). Between the two runs, 10 ps at SS centres the spine.
+export TOP_BALANCE_LEAD = 10 5
 export TOP_CHAIN_TRIM = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/hold_dump.tcl
 export TOP_CHAIN_TRIM_DELAY = BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L

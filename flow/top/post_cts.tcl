@@ -38,14 +38,15 @@ if {[info exists ::env(TOP_SELECT_EARLY)] && $::env(TOP_SELECT_EARLY)} {
 # wide branches of the tree builder split before any balance
 if {[info exists ::env(TOP_CTS_SPLIT_FANOUT)] && $::env(TOP_CTS_SPLIT_FANOUT) > 0} {
   set span [expr {[info exists ::env(TOP_CTS_SPLIT_SPAN)] ? $::env(TOP_CTS_SPLIT_SPAN) : 1e9}]
+  set load_reach [expr {[info exists ::env(TOP_CTS_SPLIT_LOAD_REACH)] ? $::env(TOP_CTS_SPLIT_LOAD_REACH) : 1e9}]
   # A split moves the twins of a buffer's loads away from it, so the
   # passes go on until none splits: on the first try of the fifth run the
   # root of group 0's region-0 tree spread over 124.6 um only after its
   # loads had split.
   set total 0
   for {set pass 0} {$pass < 4} {incr pass} {
-    set count [split_clock_branches $::env(TOP_CTS_SPLIT_FANOUT) $span]
-    puts "post_cts.tcl: pass $pass, $count branches of more than $::env(TOP_CTS_SPLIT_FANOUT) clock buffers or over $span um split"
+    set count [split_clock_branches $::env(TOP_CTS_SPLIT_FANOUT) $span $load_reach]
+    puts "post_cts.tcl: pass $pass, $count branches of more than $::env(TOP_CTS_SPLIT_FANOUT) clock buffers, over $span um or over $load_reach fF um split"
     incr total $count
     if {$count == 0} break
   }
