@@ -5,11 +5,9 @@ CHECK_VARIANTS = --partition-variant $(PARTITION_VARIANT) --top-variant $(TOP_VA
 # the checks that read the top's sign-off run, from another folder if given
 SIGNOFF_TOP_DIR ?=
 SIGNOFF_TOP_OPTION = $(if $(SIGNOFF_TOP_DIR),--signoff-top $(SIGNOFF_TOP_DIR))
-# The clock report fails where an open clock target reads worse than its
-# best figure so far: core_clk at the partition clock pins 278.8 ps at SS
-# (release 1.2's final layout) and skew inside a group 43.4 ps at TT
-# (release 1.1's layout; release 1.2's final layout reads 45.0 ps and
-# fails it), as signoff/pending lists them.
+# The clock report fails where an open clock target reads worse than the
+# figure listed for it: core_clk at the partition clock pins 278.8 ps at SS
+# and skew inside a group 43.4 ps at TT (signoff/pending).
 CLOCK_REPORT_OPTIONS ?= --ceiling partition_pins=278.8 --ceiling skew=43.4
 
 .PHONY: checks hold-census hold-margin check-vt-share check-scan check-scan-shift-partition check-scan-shift-top check-four-state \

@@ -401,12 +401,12 @@ proc remove_trim {last trim} {
 # fourth run). The routed ECO stage then split it, after the chain balance.
 # A buffer is split too where the input capacitance of its loads times the
 # distance to its farthest load (x plus y) is over max_load_reach (fF um):
-# the far loads then hang on a long trunk of minimum-width wire.
-# clkbuf_2_0_0_clock_spine_1_1_chain_0_net drove 8 leaf buffers and an
-# INVx13 dummy load, 27.6 fF, up to 51.2 um away (1413 fF um); after
-# routing its output read 23.2 ps at TT and its far loads up to 71.6 ps,
-# as a BUFx24 too, where no buffer of the tree builder under 1300 fF um
-# read more than 54.4 ps (run make-signoff-1.2).
+# the far loads then hang on a long trunk of minimum-width wire, whose
+# resistance a stronger driver does not mend. A buffer of 8 leaf buffers
+# and an INVx13 dummy load, 27.6 fF up to 51.2 um away (1413 fF um), read
+# 71.6 ps at TT at its far loads after routing, as a BUFx24 too, where no
+# buffer of the tree builder under 1300 fF um read more than 54.4 ps
+# (runs/make-signoff-1.2b).
 proc split_clock_branches {max_fanout {max_span 1e9} {max_load_reach 1e9}} {
   set block [ord::get_db_block]
   set split 0

@@ -78,9 +78,7 @@ set buffered 0
 # registers, is split, and so is a buffer of the tree builder whose loads
 # are all leaf buffers or its dummy loads: it moves the arrival only of the
 # registers below its far half, and the hold repair that follows in the
-# ECO stage judges them. On release 1.2's final layout such a buffer,
-# clkbuf_2_0_0_clock_spine_1_1_chain_0_net, read 69.1 ps at its far
-# loads as a BUFx24 and was left (run make-signoff-1.2).
+# ECO stage judges them.
 proc drives_leaf_buffers_only {inst} {
   if {![regexp {^clkbuf_\d+_} [$inst getName]]} { return 0 }
   set net [[$inst findITerm Y] getNet]

@@ -132,16 +132,13 @@ export TOP_CTS_SPLIT_LOAD_REACH = 1300
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
-# The lead was 15 and 10 ps up to the fourth run, where sign-off's clock
-# report put the spine registers' mean 7.9 ps after the partitions' at SS
-# and 5.2 ps at FF; the flat design's mean is mostly the partitions', so
-# the output and input port paths read 11.4 ps of setup and 4.2 ps of hold
-# worse flat than at the top. At 7 and 5 ps (run make-signoff-1.2) the
-# spine registers' mean came 6.2, 3.5, 7.9 and 3.9 ps before the
-# partitions' in groups 0 to 3 at SS and 0.9 and 2.6 ps after, 1.3 and
-# 0.6 ps before at FF; group 2's skew, 45.0 ps at TT, ran from the
-# spine's earliest registers (343.0 ps) to the partitions' SRAMs
-# (388.0 ps). Between the two runs, 10 ps at SS centres the spine.
+# The spine chains aim this many ps (SS, FF) after the partitions' mean
+# register arrival. The flat design's mean, which the port budgets count
+# from, is mostly the partitions'. A lead of 15 and 10 ps put the spine
+# registers' mean 7.9 ps after the partitions' at SS and cost the port
+# paths 11.4 ps of setup and 4.2 ps of hold flat; 7 and 5 ps put it 3.5 to
+# 7.9 ps before at SS, within 2.6 ps at FF, and left group 2's earliest
+# spine registers at the low end of its skew (runs/make-signoff-1.2b).
 export TOP_BALANCE_LEAD = 10 5
 export TOP_CHAIN_TRIM = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/hold_dump.tcl
