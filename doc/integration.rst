@@ -31,17 +31,24 @@ an AHB-Lite transfer (Interfaces of FRESHET-CE, section Where requests meet).
 Both levels of this hand-off are built from the RTL by ``make signoff``
 with the released variants, through each level's normal flow, its
 sign-off and the project's own checks; one such run from a clean checkout
-built release 1.2's final layout (run make-signoff-1.2). Sign-off's verdict
-on the top is SIGNOFF PASS with 29 checks, and on the partition SIGNOFF
-PASS with 29 checks. Of the own checks on the layouts, ``make
-check-clock-report`` and ``make check-ir-budget`` fail and the other ten
-pass, so the design is not signed off (Known weaknesses, below). ``make
-handoff`` has not run on the final layout.
+built release 1.2's final layout (run make-signoff-1.2b). Sign-off's
+verdict on the top is SIGNOFF PASS with 29 checks, and on the partition
+SIGNOFF PASS with 29 checks; ``signoff run --release`` gives SIGNOFF PASS
+with 30 checks at each level. Of the own checks on the layouts, ``make
+check-ir-budget`` fails and the other eleven pass, so the design is not
+signed off (Known weaknesses, below). ``make handoff`` ran on the final
+layout, and its partition views equal views/.
 
 Every measured figure below names the run that it comes from. Figures
 of run release-1.2 come from release 1.2's first layout of the same RTL
-and partition; the final layout (run make-signoff-1.2) has the same
-placement and power grid, and its clock tree and routing differ. Positions
+and partition, and figures of run make-signoff-1.2 from its second; the
+final layout (run make-signoff-1.2b) has the same placement and power
+grid, and its clock tree and routing differ. On the final layout the
+clock report reads core_clk at the partition clock pins 278.7 ps at SS
+(271.7 to 278.7 ps), skew inside the groups 37.5, 31.6, 41.5 and 36.8 ps
+at TT, and at most 53.6 ps of slew at the top's clock pins at TT; the
+tables below that name run make-signoff-1.2 keep the second layout's
+figures. Positions
 and sizes without a run come from the flow's scripts. Pin positions are
 read from the committed LEF and from the top's final layout, as marked.
 

@@ -58,19 +58,19 @@ them.
      - no limit
    * - top setup, func, SS
      - +14.3 ps
-     - +9.2 ps
+     - +7.9 ps
      - 0 ps
    * - top hold, func and test modes, FF
      - +3.0, +3.5, +3.0 ps
-     - +3.0, +3.0, +0.9 ps
+     - +4.5, +4.5, +2.9 ps
      - 0 ps
    * - top power on the workload, TT
      - 260.1 mW
-     - 258.9 mW
+     - 259.0 mW
      - no limit
    * - top wire
      - 524,130 um
-     - 408,662 um
+     - 408,691 um
      - no limit
    * - top IR drop, 1.25 times the workload, VDD
      - 1.94% (SRAMs at 1.0)
@@ -78,15 +78,15 @@ them.
      - 2.0%
    * - core_clk at the partition clock pins, SS
      - 288.6 ps
-     - 278.8 ps
+     - 278.7 ps
      - 250 ps
    * - skew inside a group, TT
      - 43.4 ps
-     - 45.0 ps
+     - 41.5 ps
      - 40 ps
    * - slew at the top's clock pins, TT
      - 58.4 ps
-     - 71.6 ps
+     - 53.6 ps
      - 60 ps
    * - slew at the partitions' clock pins, TT
      - 64.2 ps
@@ -94,15 +94,15 @@ them.
      - 60 ps
 
 Release 1.2's figures are those of one ``make signoff`` from a clean
-checkout of commit 9ae7430, which laid the top out again with a mended
-clock tree step (run make-signoff-1.2); the partition is byte for byte
-that of its first layout. Both levels give SIGNOFF PASS with 29 checks.
-The flat timing, including the load of the test-control chain, the scan,
-four-state, well-tap, BIST and slot-start checks pass on the final
-layouts. The clock report and the IR budget fail, so release 1.2 is not
-signed off. ``signoff run --release`` gave SIGNOFF PASS with 30 checks at
-each level on the first layout (run release-1.2) and has not run on the
-final one.
+checkout of commit 77ecda9, which laid the top out a third time with a
+mended clock-tree step (run make-signoff-1.2b); the partition is byte for
+byte that of its first layout (run release-1.2), whose figures the
+partition rows give. Both levels give SIGNOFF PASS with 29
+checks, and ``signoff run --release`` gives SIGNOFF PASS with 30 checks at
+each level on that build. The flat timing, including the load of the
+test-control chain, the clock report, the scan, four-state, well-tap,
+BIST and slot-start checks pass on the final layouts. The IR budget
+fails, so release 1.2 is not signed off.
 
 Open at release 1.2
 ~~~~~~~~~~~~~~~~~~~
@@ -110,17 +110,13 @@ Open at release 1.2
 * The top's own IR drop at 1.25 times the workload, SRAMs included, is
   2.13% on VDD against its 2.0% share (IR drop report). The sum of both
   levels is 2.30%, within 3%.
-* Four leaf buffers of the top's own tree read up to 71.6 ps of input
-  slew at TT against 60 ps. Their driver is at the strongest buffer,
-  drives other clock buffers and the tree builder's ``INVx13`` dummy
-  load, and the routed ECO stage does not split it.
-* Skew inside group 2 reads 45.0 ps at TT, over 40 ps and over the
-  43.4 ps of release 1.1.
-* core_clk reaches the partition clock pins 278.8 ps after the port at SS
+* Skew inside group 2 reads 41.5 ps at TT against 40 ps, open in
+  signoff/pending.
+* core_clk reaches the partition clock pins 278.7 ps after the port at SS
   against 250 ps, open in signoff/pending.
-* The capture-mode hold slack at FF is +0.9 ps.
-* ``make handoff``, ``make ir-report``, ``make scan-map``, the hold census
-  and ``signoff run --release`` have not run on the final layout.
+* The capture-mode hold slack at FF is +2.9 ps.
+* ``make ir-report``, ``make scan-map``, the hold census and ``make
+  check-selftest`` have not run on the final layout.
 * Mutant survivors and uncovered points are listed in the testbench
   notes. Known weaknesses P7 and P9 stand (design review).
 

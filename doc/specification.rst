@@ -492,10 +492,12 @@ The tree builder builds the leaf trees below the spine chains with LVT
 ``BUFx16f`` buffers, in clusters of at most 24 sinks within 40 um. A
 buffer of the tree builder that drives more than 10 other clock buffers,
 or whose loads spread over more than 100 um (half the perimeter of their
-box, the buffer included), gets a twin of the same cell (the tree
-builder's dummy loads count among the loads, but not towards the 10), and each takes
-the half of its loads on its side of their median, standing at that
-half's centre; the split repeats until no buffer qualifies, since a split
+box, the buffer included), or whose loads' input capacitance times the
+distance to its farthest load passes 1300 fF um (its far loads would hang
+on a long trunk of minimum-width wire), gets a twin of the same cell (the
+tree builder's dummy loads count among the loads, but not towards the 10),
+and each takes the half of its loads on its side of their median,
+standing at that half's centre; the split repeats until no buffer qualifies, since a split
 moves a buffer's loads away from it. A clock gate of the
 spine that drives at most 32 registers (the output aligner's 128 queue
 entries) stands at its registers' centre and drives them with no tree of
@@ -532,7 +534,7 @@ to the latest spine chain's need at both corners, and their last stage
 then takes the LVT buffer, from ``BUFx12`` to ``BUFx24``, alone or behind
 one ``BUFx2`` or ``BUFx4f``, that brings the latest spine chain nearest
 its group's aim, the same in every group; the other chains are then set
-again against the partitions' new arrival. The spine chains aim 7 ps (SS) and 5 ps (FF)
+again against the partitions' new arrival. The spine chains aim 10 ps (SS) and 5 ps (FF)
 after the partitions' mean, since the placement's estimate puts the
 partition pins earlier against the spine than routing does. The flat
 design's mean, which the port budgets count from, is mostly the
@@ -551,9 +553,11 @@ unconditional and the flow's own extraction, as sign-off does: each clock
 cell with a load over 54 ps takes the next stronger cell of its kind, for
 up to four passes. A leaf buffer still over at its strongest cell, held
 back by its wires, gets a twin for half of its registers, whose nets the
-stage routes anew; a buffer above other clock cells is left to the report,
-since a twin there moves every register below it after the chains are
-set. The stage's hold and setup repair reads the libraries with the gates'
+stage routes anew. So does a buffer of the tree builder whose loads are
+all leaf buffers or dummy loads, since its twin moves only the registers
+below its far half, which the stage's hold repair then judges. Any other
+buffer above clock cells is left to the report, since a twin there moves
+every register below it after the chains are set. The stage's hold and setup repair reads the libraries with the gates'
 clock arcs unconditional as well, and gives the output ports of core_clk
 12 ps more of setup than the others, since the flat design's mean arrival
 lies earlier than the top's.

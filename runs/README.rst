@@ -324,3 +324,12 @@ uncertainty, unless a record says otherwise. Variants are ORFS
      - 0
      - 0
      - 5,550 (26,646 cells)
+   * - `make-signoff-1.2b <make-signoff-1.2b.rst>`_
+     - both
+     - GDS from one ``make signoff`` on a clean checkout; both levels SIGNOFF PASS and ``--release`` PASS; IR budget fails
+     - +7.9 (sign-off, func, SS)
+     - 0
+     - +2.9 (sign-off, capture, FF)
+     - 0
+     - 0
+     - 5,543 (26,646 cells)

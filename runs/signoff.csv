@@ -18,20 +18,20 @@ freshet_partition,wire_length_um,194046
 freshet_top,bench_mac_lanes,2
 freshet_top,bench_slot_cycles,53449
 freshet_top,bench_slot_period,66201
-freshet_top,cell_area_um2,5549.85
+freshet_top,cell_area_um2,5543.49
 freshet_top,core_area_um2,190543
 freshet_top,die_area_um2,199778
 freshet_top,excepted_endpoints,632
 freshet_top,exceptions,17
-freshet_top,hold_slack_ns,0.000888
+freshet_top,hold_slack_ns,0.002935
 freshet_top,lane_slot_cycles,35632.7
 freshet_top,max_delays_ns,1
 freshet_top,period_ns,1
-freshet_top,power_mw,258.882
-freshet_top,setup_slack_ns,0.009206
+freshet_top,power_mw,258.991
+freshet_top,setup_slack_ns,0.007882
 freshet_top,synth_cells,26646
 freshet_top,timed_endpoints,69420
-freshet_top,wire_length_um,408662
+freshet_top,wire_length_um,408691
 freshet_top_eco1,bench_mac_lanes,2
 freshet_top_eco1,bench_slot_cycles,53449
 freshet_top_eco1,bench_slot_period,66201
