@@ -41,14 +41,10 @@ layout, and its partition views equal views/.
 
 Every measured figure below names the run that it comes from. Figures
 of run release-1.2 come from release 1.2's first layout of the same RTL
-and partition, and figures of run make-signoff-1.2 from its second; the
-final layout (run make-signoff-1.2b) has the same placement and power
-grid, and its clock tree and routing differ. On the final layout the
-clock report reads core_clk at the partition clock pins 278.7 ps at SS
-(271.7 to 278.7 ps), skew inside the groups 37.5, 31.6, 41.5 and 36.8 ps
-at TT, and at most 53.6 ps of slew at the top's clock pins at TT; the
-tables below that name run make-signoff-1.2 keep the second layout's
-figures. Positions
+and partition, and figures of run make-signoff-1.2 from its second,
+which has the final layout's placement and power grid but not its clock
+tree and routing; the final layout is that of run make-signoff-1.2b, whose
+record does not give those figures. Positions
 and sizes without a run come from the flow's scripts. Pin positions are
 read from the committed LEF and from the top's final layout, as marked.
 
@@ -473,9 +469,9 @@ each chain's length from the measured arrivals at SS and FF.
      - TT
      - release-1.2
    * - top, ``core_clk`` port to each of the eight partition clock pins
-     - 271.2 to 278.8 ps, 212.9 to 218.5 ps, 182.7 to 187.1 ps, latest at ``u_partition_4``
-     - SS, TT, FF
-     - make-signoff-1.2
+     - 271.7 to 278.7 ps, latest at ``u_partition_4``
+     - SS
+     - make-signoff-1.2b
    * - top, ``core_clk`` port to the top's own registers, mean (sign-off)
      - 473.9 ps, 366.8 ps, 309.7 ps
      - SS, TT, FF
@@ -489,9 +485,9 @@ each chain's length from the measured arrivals at SS and FF.
      - SS, TT, FF
      - make-signoff-1.2
    * - top, core_clk, skew inside groups 0 to 3, earliest to latest register
-     - 36.8, 32.0, 45.0, 36.4 ps
+     - 37.5, 31.6, 41.5, 36.8 ps
      - TT
-     - make-signoff-1.2
+     - make-signoff-1.2b
    * - top, group test clocks in shift and capture, mean insertion of groups 0 to 3
      - 534.4, 542.5, 535.0, 528.2 ps; 409.8, 413.8, 410.7, 405.3 ps; 341.7, 343.5, 342.5, 338.5 ps
      - SS, TT, FF
@@ -513,13 +509,13 @@ each chain's length from the measured arrivals at SS and FF.
      - SS, TT, FF
      - make-signoff-1.2
    * - top, register clock pins, worst slew
-     - 56.7 ps (``g_return[2].u_signature/out[24]$_DFF_P_/CLK``)
+     - at most 53.6 ps (the top's worst clock pin, below)
      - TT
-     - make-signoff-1.2
+     - make-signoff-1.2b
    * - top, other clock pins from each port's first buffer on, worst slew
-     - 71.6 ps (``clkbuf_leaf_22_clock_spine_1_1_chain_0_net/A``)
+     - 53.5 ps in func (``clkbuf_leaf_15_clock_spine_2_2_chain_0_net/A``), 53.6 ps in shift (``clock_test_east_repeat_0/A``)
      - TT
-     - make-signoff-1.2
+     - make-signoff-1.2b
    * - partition tree in the flat design, worst slew
      - 51.4 ps (``u_pilot_grid/u_grid0/u_macro_clock_leaf/A``)
      - TT
@@ -649,54 +645,51 @@ Against the specification's clock targets:
    * - core_clk at the partition clock pins, after the port
      - SS
      - 250 ps
-     - 278.8 ps, missed
-     - make-signoff-1.2
+     - 278.7 ps, missed
+     - make-signoff-1.2b
    * - mean register arrival, partitions included
      - SS
      - 600 ps
-     - 471.5 ps, met
-     - make-signoff-1.2
+     - 471.4 ps, met
+     - make-signoff-1.2b
    * - registers on port paths, from that mean
      - SS and FF
      - 20 ps
-     - 18.7 ps and 16.2 ps, met
-     - make-signoff-1.2
+     - 17.7 ps and 15.9 ps, met
+     - make-signoff-1.2b
    * - skew inside a group, func
      - TT
      - 40 ps
-     - 32.0 to 45.0 ps, missed in group 2
-     - make-signoff-1.2
+     - 31.6 to 41.5 ps, missed in group 2
+     - make-signoff-1.2b
    * - skew inside a group, shift and capture
      - TT
      - 40 ps
-     - 32.0 to 45.0 ps, missed in group 2
-     - make-signoff-1.2
+     - 31.6 to 41.5 ps, missed in group 2
+     - make-signoff-1.2b
    * - group means in capture, from each other
      - SS and FF
      - 20 ps
-     - 14.2 ps and 4.9 ps, met
-     - make-signoff-1.2
+     - 11.7 ps and 3.5 ps, met
+     - make-signoff-1.2b
    * - slew at every clock pin, the top's own
      - TT
      - 60 ps
-     - 71.6 ps, missed
-     - make-signoff-1.2
+     - 53.6 ps, met
+     - make-signoff-1.2b
    * - slew at every clock pin, the partitions'
      - TT
      - 60 ps
      - 51.4 ps, met
-     - make-signoff-1.2
+     - make-signoff-1.2b
 
-Sign-off's pending list holds three of these targets open. core_clk at the
-partition clock pins (``clock_report_partition_pins``) has been missed by
-more than three attempts; the clock report shows it as open and fails
-above 278.8 ps. Skew inside a group (``clock_report_skew``) reads 45.0 ps
-in group 2, over the 43.4 ps listed before this layout, and the clock
-report fails on it. The slew at the top's own clock pins
-(``clock_report_top_slew``) is missed at four leaf-buffer inputs below
-``clkbuf_2_0_0_clock_spine_1_1_chain_0_net``, a ``BUFx24`` that drives
-other clock buffers and the tree builder's ``INVx13`` dummy load, and the
-clock report fails on it.
+Sign-off's pending list holds two of these targets open, and the clock
+report passes with them. core_clk at the partition clock pins
+(``clock_report_partition_pins``) has been missed by more than three
+attempts, and skew inside a group (``clock_report_skew``) reads 41.5 ps in
+group 2, from the spine's earliest registers (345.6 ps at TT) to the
+partitions' SRAM clocks (387.1 ps). The clock report fails if either reads
+above 278.8 ps or 43.4 ps.
 
 The top's port budgets count from its own registers, so a chip that times
 the block from its ``core_clk`` port sees their mean insertion (Clock
@@ -944,46 +937,42 @@ Implementation
 ~~~~~~~~~~~~~~
 
 Worst slack of register and port paths together in the top's whole
-sign-off run (run make-signoff-1.2):
+sign-off run (run make-signoff-1.2b):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 20 40 40
 
    * - mode
-     - SS setup / hold
-     - TT setup / hold
-     - FF setup / hold
+     - setup, SS
+     - hold, FF
    * - func
-     - +9.2 / +26.1 ps
-     - +103.0 / +12.4 ps
-     - +151.6 / +3.0 ps
+     - +7.9 ps
+     - +4.5 ps
    * - shift
-     - +1,136.3 / +26.1 ps
-     - +1,230.4 / +12.4 ps
-     - +1,276.0 / +3.0 ps
+     - not recorded by that run
+     - +4.5 ps
    * - capture
-     - +1,136.3 / +24.2 ps
-     - +1,230.4 / +10.1 ps
-     - +1,276.0 / +0.9 ps
+     - not recorded by that run
+     - +2.9 ps
 
-* The worst func hold path at FF and setup path at SS are
-  ``g_return[7].u_signature/stage[11]`` into ``u_output_aligner/g_stream[7].g_entry[0].word[9]`` (+3.0 ps) and
-  ``u_output_aligner/g_read[7].u_slice/out`` to the output budget of ``eq_tdata[177]`` (+9.2 ps; register paths +19.7 ps, ``eq_tready`` into
-  ``u_output_aligner/bank_valid[1]``), and the worst slew of a signal pin at SS is
-  0.259 ns (``u_re_fanout/g_lane[3].u_beat/_082_/A``) against the 0.32 ns limit.
+* The worst setup path at SS ends at the output budget of
+  ``eq_tdata[172]`` (+7.9 ps; register paths +22.9 ps, ``eq_tready``
+  into ``u_output_aligner/bank_valid[1]``). The worst capture hold path at
+  FF is ``g_return[4].u_signature/out[20]`` into
+  ``u_bist_controller/signatures[148]`` (+2.9 ps). The worst slew of a
+  signal pin at SS is 0.288 ns against the 0.32 ns limit.
 * Sign-off's DRC deck runs on 404 of the die's 2,016
   windows, and its LVS traces metal and vias to the cells' pins, since the
   kit has no LVS deck.
 * On the tester, a scan input's own board delay adds to the hold of its
   path.
 * Sign-off's pending list holds the specification's clock targets that
-  this layout misses: core_clk at the partition clock pins (278.8 ps at
-  SS against 250 ps), skew inside group 2 (45.0 ps at TT against 40 ps)
-  and the slew at four leaf-buffer inputs of the top's own tree (71.6 ps
-  against 60 ps at TT) (Clock arrival, above). It also lists the top's
-  share of the IR drop at 1.25 times the workload (2.13% on VDD against
-  2.0%). The clock report and the IR budget fail on them. Between the
+  this layout misses: core_clk at the partition clock pins (278.7 ps at
+  SS against 250 ps) and skew inside group 2 (41.5 ps at TT against
+  40 ps) (Clock arrival, above); the clock report passes with them. It
+  also lists the top's share of the IR drop at 1.25 times the workload
+  (2.13% on VDD against 2.0%), on which the IR budget fails. Between the
   ``core_clk`` port and the partition clock pins lie the port net's climb
   and the partition chain, which the tree step sets by the latest spine
   chain. A stronger chip driver on the pin shortens the climb.

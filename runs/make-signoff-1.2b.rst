@@ -147,3 +147,45 @@ Beside the run, on the same build:
 Not run on this layout: ``make check-selftest`` (it passed on run
 make-signoff-1.2's layout), ``make ir-report`` (the IR budget's figures
 equal run release-1.2's), ``make scan-map`` and ``make hold-census``.
+
+Repeat on commit a879c79
+------------------------
+
+The first run's build was gone before ``make check-selftest``, ``make
+ir-report``, ``make scan-map`` and ``make hold-census`` could read it, so
+a second ``make signoff`` ran in a fresh clone of commit a879c79, whose
+flow differs from 77ecda9 only in comments, with build/ empty, from
+02:21 UTC. This machine ran about twice as slowly as on the first run:
+the partition's detailed route took 45 min 16 s and the top's
+77 min 32 s. Beside it ran the partition's ``signoff run --release`` (3
+threads, from 05:05), ``.ci/run`` on a clean clone of commit 9ea4c47
+(05:00 to 05:48) and, from the top's sign-off on, the top's ``signoff
+run --release`` (4 threads).
+
+=====================  ==============================================================
+step                   outcome
+=====================  ==============================================================
+partition flow         02:21 to 03:45; its three Liberty views byte for byte those in
+                       views/, and its LEF too below views/' three header lines
+partition sign-off     SIGNOFF PASS, 29 checks, the figures above
+partition release      ``signoff run --release -j 3``: SIGNOFF PASS, 30 checks
+top flow               to 07:15; tree step as in the first run (15 branches split in
+                       three passes, partition chains ``BUFx4f`` then ``BUFx24``);
+                       routed ECO stage: 0 clock cells resized or split, 3 cells
+                       resized, 2 pins with delay chains, worst slack max 6.6 and
+                       min 4.5 ps, as in the first run
+top pictures           ``make top-image TOP_IMAGE_STAGE=6_final`` and ``make
+                       doc-images``: byte for byte the committed pictures of the
+                       first run
+CI                     ``.ci/run`` on a clean clone of commit 9ea4c47: passed,
+                       47 min 16 s
+=====================  ==============================================================
+
+Not finished when this record was written: the top's sign-off and its
+``signoff run --release``, the own checks that read the layouts or the
+sign-off, and ``make handoff`` (which ran on the first run's build).
+``make scan-map`` stopped at once, since
+it reads the flat timing of the load mode, which ``make
+check-flat-timing`` writes after the top's sign-off. ``make
+check-selftest``, ``make ir-report`` and ``make hold-census`` wait for the
+top's sign-off and have not run.
